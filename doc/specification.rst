@@ -1,0 +1,220 @@
+LEIPZIG-SSU specification
+=========================
+
+LEIPZIG-SSU is the calorimeter-seeded stub selector of the region-of-interest
+tracker readout chip. Each crossing's stubs are sorted into four phi-sector
+banks and stored in a circular map of 256 crossings. A region request names a
+crossing, a seed position and an energy bin. The block reads the stubs of that
+crossing and the next one in the banks under the request's window, weights each
+stub by the distance between its bend and the cone's predicted bend, and sends
+the best K stubs to the uplink framer. It is built flat as one block, ``ssu``,
+in IHP SG13G2, with eight two-port SRAMs, timed at 137.5 MHz at the slow corner
+(1.08 V, 125 C).
+
+What the ports show is defined in the interface note (LEIPZIG-SSU interface),
+which is the reference for the testbench and the model. This note gives the
+design behind it.
+
+Clocks and modes
+----------------
+
+=========== ========== ========= ===================================================
+clock       frequency  period    use
+=========== ========== ========= ===================================================
+clk_bx      40.08 MHz  24.95 ns  stub intake, map writes, hit bus
+clk_hr      137.5 MHz  7.272 ns  core in mode ``hr``
+clk_lr      68.75 MHz  14.545 ns core in mode ``lr``
+clk_scan    20 MHz     50 ns     every register in mode ``shift``
+=========== ========== ========= ===================================================
+
+The core clock is ``clk_hr`` or ``clk_lr``, chosen by the rate bit of the control
+word through a glitch-free mux inside the block, then passed through the scan
+mux. ``clk_bx`` has its own scan mux. ``clk_bx`` is asynchronous to both core
+clocks. The modes are:
+
+* ``hr``: ``test_mode`` low, rate bit 0, core on ``clk_hr``.
+* ``lr``: ``test_mode`` low, rate bit 1, core on ``clk_lr``.
+* ``shift``: ``test_mode`` and ``scan_en`` high, every register on ``clk_scan``.
+
+Units
+-----
+
+================== ======== ==========================================================
+unit               clock    job
+================== ======== ==========================================================
+``ssu_hit_pipe``   bx       two 128-bit register stages, one at each edge of the block
+``ssu_intake``     bx       stub register, crossing counter, binner, bank write registers
+``ssu_bank`` (x4)  bx, core two SRAM wrappers, read address and read-data registers
+``ssu_pkt_rx``     core     packet register, decode, control register, rate-switch hold
+``ssu_cone_table`` core     32 cone entries of 24 bits in flops
+``ssu_dispatch``   core     window arithmetic, request queue, engine and bank-slot choice
+``ssu_sched``      core     bank read tables, read addresses, crossbar selects
+``ssu_xbar``       core     bank-to-engine crossbar, 4 x 64 bits
+``ssu_engine`` (N) core     stub evaluators and best-four ranking, own clock gate
+``ssu_packer``     core     result queue in request order, 40-bit words, output register
+``ssu_clk_mux``    hr, lr   glitch-free clock mux with its synchronizers
+wrappers                    ``ssu_clk_gate``, ``ssu_clk_scan_mux``, ``ssu_sync``,
+                            ``ssu_reset_sync``, ``ssu_sram_2p``
+================== ======== ==========================================================
+
+``NUM_ENGINES`` sets the number of engines (3 to 6). It was set at the first
+synthesis, as recorded in runs/.
+
+Intake and map
+--------------
+
+The stub register samples ``stub_in`` and ``stub_bc0``. The crossing counter
+loads 0 with ``stub_bc0`` and otherwise counts up, modulo 256. The binner picks,
+for each bank, the first four valid lanes whose position lies in that bank and
+puts them in slots 0 to 3. The bank write registers hold the 64-bit word and the
+address and drive port A of both macros of the bank directly, so a crossing is
+written three ``clk_bx`` edges after it is sampled.
+
+Each bank is two ``RM_IHPSG13_2P_256x32_c2_bm_bist``. The low macro holds slots 0
+and 1, the high one slots 2 and 3, both at address = crossing. Port A writes on
+``clk_bx`` and port B reads on the core clock. The address, data and mask
+registers of both ports have no reset, and the port enables are cleared
+synchronously, so a reset that asserts just after a clock edge cannot move an
+address or data bit inside the macro's hold window. ``B_WEN``, ``B_DIN``,
+``B_BM``, the BIST inputs and ``A_BM`` are tied, ``A_DLY`` and ``B_DLY`` are tied
+to 1, and both ``MEN`` pins are held low in ``test_mode``.
+
+A request names a crossing at least 64 crossings old, and at most 233 old at the
+last read. That is the written reason for leaving the path from port A to port
+B through the macro untimed.
+
+Core pipeline
+-------------
+
+Edges are counted from the edge that takes a request at ``pkt_data`` (edge 0).
+
+===== ======================================================================
+edge  register loaded
+===== ======================================================================
+1     packet register
+2     decoded request: cone entry, window low edge, lower bank, two-bank flag,
+      K, crossing N and N+1 address, into the request queue
+3     dispatch: engine and bank read slots chosen, engine context loaded
+4-7   read address register of each bank, from its read table
+5-8   macro read (port B clock edge)
+6-9   read-data register, under the macro's data pins
+7-10  engine input register, through the crossbar
+8-11  evaluated stubs: window test, bend distance, weight, source key
+9-12  best-four merge; after the last word the list enters the result queue
+13    output register, first word on ``frm_data``
+===== ======================================================================
+
+An idle block therefore gives the first word 13 edges after the request, against
+the limit of 16. Later words of the same region follow in the next cycles.
+
+Dispatch and bank schedule
+--------------------------
+
+Each bank answers one read a cycle, and a region reads two or four words, one a
+cycle. A visit is the two reads of one bank for a region (crossings N and N+1).
+A region that touches one bank needs one visit, and one that touches two needs
+two. An engine holds a region for a window of exactly four address cycles, the
+edges E+1 to E+4 after its dispatch edge E.
+
+A free-running two-bit phase counter on the core clock splits the cycles into
+two classes: L (phase 0 and 1) and U (phase 2 and 3). Every window of four
+consecutive cycles has exactly two of each. A visit takes both cycles of one
+class in its window, crossing N in the earlier one. The dispatcher tries, in
+order:
+
+* two banks: lower bank in L and upper bank in U, then lower in U and upper in L.
+* one bank: the bank in L, then in U.
+
+It takes the first choice whose bank cycles are not reserved yet. Decoded
+requests wait for dispatch in a request queue of four entries. If none is
+free, the region waits a cycle and tries again. Regions are dispatched in request
+order to engines in turn (0, 1, ..., N-1, 0, ...), and only when the engine's
+previous window has ended and the result queue has a place reserved for it.
+
+With four engines and a request every cycle, every engine must start a new
+region every four cycles, so one region per cycle needs a free choice for every
+region. When the lower banks of any four consecutive requests differ, every
+first choice is free: among four overlapping windows the L reads fall on
+different banks, and so do the U reads, which are the upper banks. A one-bank
+region on a bank that an older two-bank region holds in L takes U instead, which
+is how the repeated stream of seeds 100, 768, 1280 and 1792 keeps one region per
+cycle. The choice looks at no later request, so a one-bank region that takes L
+can block a later two-bank region with the same lower bank. The scheduler model
+(model/ssu_sched_model.py) checks the rule cycle by cycle on the streams of the
+interface note, on random streams and on every stream of up to eight requests.
+
+Each bank keeps a read table of the next four address cycles: busy, engine,
+address and crossing flag. The read address register loads the table's first
+entry every cycle, and the engine and crossing flag follow the read through the
+macro and the read-data register to select the crossbar input of that engine.
+
+Engines
+-------
+
+An engine holds its region's context (window low edge, half-width, lower bank,
+predicted bend, bend width, K, tag) from dispatch on. Each word passes:
+
+* evaluate: for each of the four slots, the window test, the bend distance, the
+  weight w(d), and a 4-bit source key {crossing, bank b or b+1, slot}.
+* merge: the four evaluated stubs and the four kept ones are ranked together by
+  {weight, inverted source key}, and the best four are kept. The first word of a
+  region merges against an empty list.
+
+After the fourth window cycle's word, the list (with K and the tag) enters the
+result queue. The engine's clock gate opens one cycle ahead of dispatch and
+closes when its last word has been merged. In ``test_mode`` every engine gate
+is open.
+
+Packer
+------
+
+The result queue holds 12 results in request order. A result reserves its place
+at dispatch, so the engines never wait for the packer. The packer sends
+ceil(K/2) words per result from an output register. ``frm_valid`` is the output
+register's valid bit, forced low during the rate-switch hold.
+
+Rate switch
+-----------
+
+The clock mux has a latch-based clock gate on each of ``clk_hr`` and ``clk_lr``.
+The enable of each gate is the rate bit synchronized into that gate's clock by
+two flip-flops, and interlocked with the other gate's synchronized state, so a
+gate opens only after the other has closed. The gated clocks are combined by
+an OR gate, which is low while both are stopped. The flops of the mux run on
+``clk_hr`` and ``clk_lr`` directly, are reset by their own reset synchronizers,
+and are not scanned.
+
+The control word's rate bit changes one edge after the write is taken. The old
+clock then gives two more edges before its gate closes on a low phase, and the
+new clock starts two or three of its own cycles after that. The switch takes at
+most three cycles of each clock, under eight ``clk_lr`` cycles. The packet
+receiver holds ``pkt_ready`` and ``frm_valid`` low for 16 core edges from the
+write.
+
+Resets
+------
+
+``rst_bx_n`` and ``rst_core_n`` each pass a two-flop reset synchronizer on their
+clock (asynchronous assertion, synchronous release). The clock mux has one on
+each word clock. In ``test_mode`` the synchronizers are bypassed, so the pins
+reset the registers directly.
+
+* ``rst_bx_n`` clears the crossing counter, the bank write enables and the
+  synchronized flag that allows writing after the first ``stub_bc0``.
+* ``rst_core_n`` clears every control register of the core, sets the cone table
+  to 0, K to 2 and the rate bit to ``hr``, and resets the clock mux to ``clk_hr``.
+
+The minimum lengths of the interface note (4 ``clk_bx`` cycles, 8 ``clk_lr``
+cycles) cover two synchronizer stages and the synchronous clear of the macro
+enables on every clock involved. The core clock may be irregular in the first
+cycles of a core reset, while the mux returns to ``clk_hr``. Port B only reads,
+so no stored crossing is harmed.
+
+Scan
+----
+
+Full scan with ``sg13g2_sdfrbpq_1``, swapped after the floorplan and stitched by
+location after global placement, in eight chains: chains 0 and 1 on the
+``clk_bx`` tree and chains 2 to 7 on the core tree. No chain crosses trees and
+none ends on a synchronizer's first stage. The clock-mux flops are not scanned.
+The scan ports are in the RTL, with the outputs tied low until stitching.
