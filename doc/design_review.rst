@@ -1,0 +1,157 @@
+LEIPZIG-SSU design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it (area and pins against the floorplan, timing budgets, the clock and power
+plans, the design's own hazards) and kept only faults they could show. A second
+pass added five cases (R1 to R5). Every fix below is in the specification as it
+now stands. The last column names the covering test or run, not its result, and
+"planned" marks one that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1
+     - Seeds that rotate through the sectors can still load one bank unevenly. Seeds 400, 612,
+       1124 and 1636 with half-width 200 read bank 1 for three regions out of four, which caps
+       the rate at 0.67 whatever the scheduler does.
+     - serious
+     - Only touched banks are read, and requirement 2 applies to spread streams as defined in
+       LEIPZIG-SSU interface, section Throughput and latency (see R5).
+     - test=workload (limit 1000), test=patterns for this stream and for random seeds in
+       rotating sectors (measured, no limit), scheduler model
+   * - O2
+     - The orbit of 3,564 crossings is not a multiple of 256. The read of N+1 after the orbit's
+       last crossing went to address 236 and returned stubs 255 crossings old under the tag of
+       N.
+     - serious
+     - The read of N+1 after the orbit's last crossing goes to address 0, and the request marks
+       that crossing (see R1).
+     - test=orbit
+   * - O3
+     - The plan counted only dispatch and results across the hit bus. About 300 bank write nets
+       and both clock trees cross its band as well.
+     - minor
+     - Every group that crosses the band is listed and crosses on Metal2 and Metal4.
+     - floorplan-rules check after global placement, nets crossing the hit-bus band (planned)
+   * - O4
+     - The engine range left out three engines, which the requirements accept.
+     - minor
+     - Three to six engines are allowed. Three caps the rate at 0.75 and stays a listed miss.
+     - first synthesis cell count in runs/
+   * - O5
+     - The plan cites the requirements by file path.
+     - minor
+     - No change. The plan is a working file outside the design, and the specification cites by
+       title and section.
+     - none needed
+   * - L1
+     - A rate write stops the core clock for several cycles while ``pkt_ready`` and
+       ``frm_valid`` hold their last values, so a sender or framer on the other clock counts a
+       transfer twice or loses one.
+     - serious
+     - ``pkt_ready`` and ``frm_valid`` stay low for 16 core edges from the write, at most 4 of
+       them on the old clock, and the neighbours change clock inside that window. The core
+       restarts on ``clk_hr`` after a core reset.
+     - test=rate_switch, test=resets (core reset in ``lr``, packet in the first cycle after
+       release)
+   * - L2
+     - The map address came from a counter started at the release of ``rst_bx_n``, which can
+       land one ``clk_bx`` edge late, so a request for crossing N read N+1 and N+2.
+     - serious
+     - The ``stub_bc0`` input loads the crossing counter with 0 (see R2 for the time before it).
+     - test=bx_reset
+   * - L3
+     - Through the clock-gate, OR and mux cells at the slow corner the ``clk_hr`` low phase
+       comes out near 3.57 ns, under the 3.6 ns of requirement 8.
+     - serious
+     - The combining gate and the gates ahead of it are chosen for matched rise and fall delay.
+       Requirement 8 is shown on the synthesized netlist.
+     - requirement 8 simulation on the synthesized netlist, tests/clock/ (planned), duty cycle
+       of the routed tree at slow and fast (planned)
+   * - L4
+     - K was read live, so a K write accepted under back-pressure changed regions already in the
+       engines and the packer.
+     - serious
+     - K and the cone entry are taken with each request, so a write applies exactly to the
+       requests after it.
+     - test=backpressure, test=random (seeds 1 and 2)
+   * - L5
+     - The clock-mux interlock paths cross between ``clk_hr`` and ``clk_lr`` without a
+       synchronizer entry or a bound.
+     - minor
+     - Both are listed synchronizers with a 7 ns maximum delay. No clock groups are declared
+       between the three functional clocks.
+     - sign-off crossings and constrained checks in ``hr``, ``lr`` and ``shift``
+   * - B1
+     - The centre between the macro columns was 0.39 mm2, against about 0.34 mm2 of cells for
+       four engines before tree and repair, and 0.50 mm2 for six. Side channels of 40 um were
+       too narrow for two banks of write wires.
+     - serious
+     - The centre column runs the full core height (about 0.63 mm2), intake and packer sit over
+       the macro columns, and side channels are 60 um.
+     - floorplan-rules check after global placement, cell area per region and overflow (planned)
+   * - B2
+     - The locked size of 64,000 cells, with the tolerance of sign-off's size check, would pass
+       a netlist of 96,000 cells.
+     - minor
+     - No change. 32,000 is an estimate, and the locked figure is a ceiling against a runaway
+       netlist. ``NUM_ENGINES`` steers the count.
+     - first synthesis cell count in runs/
+   * - B3
+     - Skew, insertion delay and the latency match between modes are not in the limits.
+     - minor
+     - No change. Sign-off's clock figures leave out the macro clock pins, so own scripts
+       measure these and fail the sign-off build when over.
+     - clock scripts on the routed layout, every corner and mode (planned)
+   * - R1
+     - Address 235 occurs in every lap, not only the last. A request for crossing 235 of a full
+       lap read N+1 at address 0 and missed its late stubs, in 13 of 14 laps.
+     - serious
+     - The request carries an ``orbit_last`` bit. N+1 is read at address 0 only when it is set.
+     - test=orbit
+   * - R2
+     - After a bx reset the counter ran from 0 until the next ``stub_bc0``, up to one orbit
+       later, so crossings went to wrong rows and a read could meet the write of its own row.
+     - serious
+     - After ``rst_bx_n`` nothing is written until the first ``stub_bc0``. Crossings up to it
+       count as not written, and older rows are kept.
+     - test=bx_reset
+   * - R3
+     - A legal request 230 crossings old, held in ``lr`` behind a framer stall, reached its map
+       read at an age near 242, after its row was rewritten.
+     - serious
+     - A request must be 64 to 180 crossings old when taken, which holds it to 233 at the last
+       read, provided ``frm_ready`` is low for at most 16 core cycles with at most one rate
+       switch (LEIPZIG-SSU interface, section Request age).
+     - test=age
+   * - R4
+     - A reset asserted just after a write edge cleared the macro address inside its hold
+       window, so a write could land in another row.
+     - serious
+     - Address, data and mask registers of both ports have no reset, and the port enables are
+       cleared synchronously. The reset minimum lengths include those cycles.
+     - test=resets, sign-off hold at the fast corner (every macro input is now a clocked path)
+   * - R5
+     - With only touched banks read, seeds 100, 768, 1280 and 1792 at half-width 255 read bank 3
+       four times in four regions, not six. Plain lockstep still puts seeds 100 and 1792 both on
+       bank 3 in the same cycles and gives 0.5.
+     - serious
+     - Only touched banks are read. A one-bank region may read in either cycle class and a
+       two-bank region may swap its classes. The scheduler model then serves this stream at one
+       region per cycle, and the interface note requires that rate on it by name. The
+       definition of spread streams is kept to distinct lower banks in any four requests,
+       because the looser "two regions per bank" reading admits streams served at 0.5.
+     - scheduler model (model/ssu_sched_model.py), test=workload, test=patterns
+
+The reviewers found sound the port widths, windows across the bank 3 to bank 0
+wrap, the output rate at K of 2 or less, the latency count (now 13 edges against
+16), the SRAM read path, the crossbar path, the port budgets and the pin counts.
+test=directed, test=random (seeds 1 and 2) and test=latency cover these.
