@@ -277,9 +277,12 @@ reset          min. length  effect
                             clock back to ``clk_hr``. Regions in flight are lost.
 ============== ============ ===================================================
 
-While ``rst_core_n`` is low, ``pkt_ready`` and ``frm_valid`` are low and no
-packet is taken. After its release ``pkt_ready`` rises within 8 core cycles and
-the neighbours must use ``clk_hr`` until a rate write. A core reset alone leaves
+While ``rst_core_n`` is low, ``pkt_ready`` and ``frm_valid`` are low, no packet
+is taken and the core clock is stopped. After the release the core restarts on
+``clk_hr``, ``pkt_ready`` rises within 12 ``clk_hr`` cycles, and the neighbours
+must use ``clk_hr`` until a rate write. The crossing in the bank write registers
+when ``rst_bx_n`` asserts may be lost, so a request for the last crossing
+sampled before the assertion returns unspecified stubs. A core reset alone leaves
 the map and the intake running, so requests after it return the stored stubs. A
 crossing reset alone leaves the core running, and requests for crossings written
 before it still return their stubs.

@@ -68,7 +68,7 @@ loads 0 with ``stub_bc0`` and otherwise counts up, modulo 256. The binner picks,
 for each bank, the first four valid lanes whose position lies in that bank and
 puts them in slots 0 to 3. The bank write registers hold the 64-bit word and the
 address and drive port A of both macros of the bank directly, so a crossing is
-written three ``clk_bx`` edges after it is sampled.
+written at the second ``clk_bx`` edge after the one that samples it.
 
 Each bank is two ``RM_IHPSG13_2P_256x32_c2_bm_bist``. The low macro holds slots 0
 and 1, the high one slots 2 and 3, both at address = crossing. Port A writes on
@@ -91,21 +91,21 @@ Edges are counted from the edge that takes a request at ``pkt_data`` (edge 0).
 ===== ======================================================================
 edge  register loaded
 ===== ======================================================================
-1     packet register
-2     decoded request: cone entry, window low edge, lower bank, two-bank flag,
+0     packet register
+1     decoded request: cone entry, window low edge, lower bank, two-bank flag,
       K, crossing N and N+1 address, into the request queue
-3     dispatch: engine and bank read slots chosen, engine context loaded
-4-7   read address register of each bank, from its read table
-5-8   macro read (port B clock edge)
-6-9   read-data register, under the macro's data pins
-7-10  engine input register, through the crossbar
-8-11  evaluated stubs: window test, bend distance, weight, source key
-9-12  best-four merge; after the last word the list enters the result queue
-13    output register, first word on ``frm_data``
+2     dispatch: engine and bank read slots chosen, engine context loaded
+3-6   read address register of each bank, from its read table
+4-7   macro read (port B clock edge)
+5-8   read-data register, under the macro's data pins
+6-9   engine input register, through the crossbar
+7-10  evaluated stubs: window test, bend distance, weight, source key
+8-11  best-four merge; the last merge writes the list into the result queue
+12    output register, first word on ``frm_data``
 ===== ======================================================================
 
-An idle block therefore gives the first word 13 edges after the request, against
-the limit of 16. Later words of the same region follow in the next cycles.
+On an idle block the framer can take the first word at edge 13, against the
+limit of 16. Later words of the same region follow in the next cycles.
 
 Dispatch and bank schedule
 --------------------------
@@ -202,13 +202,18 @@ reset the registers directly.
 * ``rst_bx_n`` clears the crossing counter, the bank write enables and the
   synchronized flag that allows writing after the first ``stub_bc0``.
 * ``rst_core_n`` clears every control register of the core, sets the cone table
-  to 0, K to 2 and the rate bit to ``hr``, and resets the clock mux to ``clk_hr``.
+  to 0, K to 2 and the rate bit to ``hr``, and stops the core clock until the
+  mux restarts it on ``clk_hr`` after the release.
 
 The minimum lengths of the interface note (4 ``clk_bx`` cycles, 8 ``clk_lr``
 cycles) cover two synchronizer stages and the synchronous clear of the macro
-enables on every clock involved. The core clock may be irregular in the first
-cycles of a core reset, while the mux returns to ``clk_hr``. Port B only reads,
-so no stored crossing is harmed.
+enables on every clock involved. A core reset closes both gates of the clock
+mux, each on a low phase of its own clock, so the core clock stops cleanly while
+``rst_core_n`` is low. After the release the ``clk_hr`` side waits until the
+``clk_lr`` side has been seen off through its synchronizer, then opens, and the
+core reset synchronizer releases two core edges later. The core is clocked
+again about 5 ``clk_hr`` cycles after the release and takes packets about 8
+cycles after it.
 
 Scan
 ----
