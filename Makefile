@@ -1,0 +1,83 @@
+include tools/tools.mk
+
+BUILD := build/ssu
+export SSU_BUILD := $(BUILD)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
+SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+
+.PHONY: synth units floorplan global_place detail_place place early pictures congestion FORCE
+
+synth: $(BUILD)/synth/ssu.synth.v
+units: $(BUILD)/units/cells.rpt
+floorplan: $(BUILD)/floorplan.odb
+global_place: $(BUILD)/global_place.odb
+detail_place: $(BUILD)/detail_place.odb
+place: $(BUILD)/placed.def
+
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp is
+# rewritten only when that hash changes, so a stage is redone on new content and
+# never on a new date alone.
+INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+SETTINGS_synth := NUM_ENGINES=$(NUM_ENGINES)
+INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
+INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH)
+INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
+INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
+
+$(BUILD)/stamps/%.hash: FORCE
+	@mkdir -p $(dir $@)
+	@(sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+$(BUILD)/stamps/floorplan.hash: $(BUILD)/synth/ssu.synth.v
+$(BUILD)/stamps/global_place.hash: $(BUILD)/floorplan.odb
+$(BUILD)/stamps/detail_place.hash: $(BUILD)/global_place.odb
+$(BUILD)/stamps/repair.hash: $(BUILD)/detail_place.odb
+
+# SYNTHESIS
+$(BUILD)/synth/ssu.synth.v: $(BUILD)/stamps/synth.hash
+	@mkdir -p $(BUILD)/synth
+	$(SYNTHESIS_RUN) $(BUILD)/synth "$(NUM_ENGINES)" > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTHESIS_SUMMARY) $(BUILD)/synth/synth.log
+
+# CELLS BY UNIT
+# A second synthesis keeps the units apart to count their cells.
+$(BUILD)/units/cells.rpt: $(BUILD)/stamps/synth.hash flow/unit_cells.py
+	@mkdir -p $(BUILD)/units
+	$(SYNTHESIS_RUN) $(BUILD)/units "$(NUM_ENGINES)" units > $(BUILD)/units/synth.log 2>&1 || (tail -20 $(BUILD)/units/synth.log; exit 1)
+	python3 flow/unit_cells.py $@ > $(BUILD)/units/unit_cells.rpt
+	cat $(BUILD)/units/unit_cells.rpt
+
+# LAYOUT STAGES
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.hash
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
+
+$(BUILD)/global_place.odb: $(BUILD)/stamps/global_place.hash
+	$(LAYOUT_RUN) flow/place.tcl > $(BUILD)/global_place.log 2>&1 || (tail -20 $(BUILD)/global_place.log; exit 1)
+
+$(BUILD)/detail_place.odb: $(BUILD)/stamps/detail_place.hash
+	$(LAYOUT_RUN) flow/resize.tcl > $(BUILD)/detail_place.log 2>&1 || (tail -20 $(BUILD)/detail_place.log; exit 1)
+
+$(BUILD)/placed.def: $(BUILD)/stamps/repair.hash
+	$(LAYOUT_RUN) flow/repair.tcl > $(BUILD)/repair.log 2>&1 || (tail -20 $(BUILD)/repair.log; exit 1)
+
+# EARLY SIGN-OFF
+SIGNOFF_CONFIG ?= signoff/ssu.toml
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
+
+# PICTURES
+pictures: $(BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pictures.tcl > $(BUILD)/pictures.log 2>&1
+
+# CONGESTION
+congestion: $(BUILD)/placed.def
+	$(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
+	grep -i "overflow" $(BUILD)/congestion.log | tail -12

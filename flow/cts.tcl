@@ -1,0 +1,82 @@
+set from_db $::env(SSU_BUILD)/placed.odb
+source flow/load.tcl
+set reports $build_dir/reports
+
+# CLOCK MUX CELLS
+# The clock paths of the clock mux and of both scan muxes are matched by hand and keep
+# their cells. Their flops stay free, since the tree builder stops on a flop it may not touch.
+set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
+    u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
+    u_scan_mux_core.u_mux u_scan_mux_core.u_buf u_scan_mux_bx.u_mux u_scan_mux_bx.u_buf}]
+
+# CLOCK TREES
+# The builder traces each clock through the fixed mux cells, so the core tree starts at
+# the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
+set cts_max_skew 0.3
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew
+report_cts -out_file $reports/cts.rpt
+
+# The clk_lr side of the clock mux has too few flops to get a tree. A buffer ahead of
+# them gives them one, as the clk_hr side has, and leaves the gate on the pin.
+set lr_flop_pins {}
+foreach pin [get_pins -of_objects [get_nets clk_lr] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "u_clk_mux.u_gate_lr.u_cell/CLK"} {
+        lappend lr_flop_pins $pin
+    }
+}
+insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $lr_flop_pins \
+    -buffer_name clkbuf_lr_mux -net_name clknet_lr_mux
+
+# SETUP REPAIR
+# Port budgets follow the tree, so the constraints are read again before the repair.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# MODES AND CORNERS
+# Hold is repaired with every mode loaded at the slow and the fast corner. Each mode's
+# scenes exist before its constraints are read, so port budgets count from its own tree.
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+foreach mode {hr lr shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_constraints constraints/ssu_$mode.sdc
+}
+set_mode $timing_mode
+set all_scenes [lmap scene [get_scenes] { get_name $scene }]
+
+# HOLD REPAIR
+# The margin is kept everywhere, since hold into the map macros needs it.
+set hold_margin 0.1
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+foreach scene $all_scenes {
+    report_checks -path_delay min_max -scenes $scene -format end -group_path_count 5 -digits 3 \
+        > $reports/cts_slack_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_cell_usage > $reports/cts_cells.rpt
+report_design_area
+report_wns
+report_tns
+report_wns -min
+report_tns -min
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,61 @@
+# COMMON
+set design ssu
+set build_dir $::env(SSU_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set thread_count 8
+
+# Technology and cell views as the sign-off reads them, from the kit's flow platform.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+
+# The layout is timed in the main mode, hr; the other modes join at the clock tree.
+# SSU_MODE names another mode for a report of its own.
+set timing_mode hr
+if {[info exists ::env(SSU_MODE)]} {
+    set timing_mode $::env(SSU_MODE)
+}
+set sdc_file constraints/ssu_$timing_mode.sdc
+set dont_use_cells {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp}
+
+set signal_layers Metal1-Metal5
+set site CoreSite
+
+# FLOORPLAN
+set start_utilization 0.52
+set aspect_ratio 1.6                ;# width over height
+set core_margin 10.0
+set scan_flop sg13g2_sdfrbpq_1
+set unscanned_flops {^u_clk_mux\.}
+
+# MACROS
+set side_channel 60.0               ;# outside each macro column
+set bank_channel 70.0               ;# between the two macros of a bank
+set bank_gap 20.0                   ;# between the backs of two banks
+set macro_halo 5.0
+
+# PINS
+set west_layers {Metal3 Metal5}
+set north_layers {Metal2 Metal4}
+set clock_pin_pitch 4.8
+
+# POWER GRID
+set rail_width 0.44
+set top_stripe_width 2.2
+set top_stripe_pitch 75.6
+set top_stripe_offset 13.6
+set macro_stripe_width 2.0
+set macro_stripe_pitch 20.0
+set macro_stripe_offset 5.0
+
+# PLACEMENT
+set place_density 0.60
+set hit_stage_width 40.0            ;# hit bus register columns at the west and east edges
+
+# REPAIR
+set setup_margin 0.0
