@@ -81,3 +81,6 @@ pictures: $(BUILD)/placed.def
 congestion: $(BUILD)/placed.def
 	$(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
 	grep -i "overflow" $(BUILD)/congestion.log | tail -12
+
+# OWN CHECKS
+include tests/checks.mk

@@ -1,0 +1,30 @@
+# NETLIST CHECKS
+# These read the synthesized netlist as it stands and never start synthesis.
+CHECKS_NETLIST ?= build/ssu/synth/ssu.synth.v
+CHECKS_BUILD := build/checks
+
+.PHONY: check-req8 check-req8-bad check-xstate check-xstate-bad
+
+check-req8:
+	tests/clock/rate_switch.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/rate_switch
+
+check-req8-bad:
+	tests/clock/rate_switch_bad.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/rate_switch_bad
+
+check-xstate:
+	tests/xstate/xstate.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/xstate
+
+check-xstate-bad:
+	tests/xstate/xstate_bad.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/xstate_bad
+
+# SCAN FLUSH
+# Runs on the netlist written with the chains stitched.
+SCAN_NETLIST ?= build/ssu/placed.v
+
+.PHONY: check-scan check-scan-bad
+
+check-scan:
+	tests/scan/scan_flush.sh $(SCAN_NETLIST) build/ssu/scan_chains.txt $(CHECKS_BUILD)/scan_flush
+
+check-scan-bad:
+	tests/scan/scan_flush_bad.sh $(SCAN_NETLIST) build/ssu/scan_chains.txt $(CHECKS_BUILD)/scan_flush_bad

@@ -1,0 +1,54 @@
+#!/bin/bash
+# Usage: tests/clock/rate_switch.sh [NETLIST [WORK_DIR]]
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
+work=${2:-$root/build/checks/rate_switch}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+offsets="0.011 1.830 3.648 5.466 7.284 9.102 10.920 12.738"
+jobs=4
+
+fail() {
+  echo "rate switch: FAIL, $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+[ -s "$netlist" ] || fail "missing netlist $netlist"
+mkdir -p "$work"
+rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log
+
+# SLOW-CORNER SDF
+SSU_NETLIST=$netlist SSU_SDF=$work/ssu_full.sdf sta -no_init -exit "$root/tests/clock/write_sdf.tcl" >"$work/sdf.log" 2>&1
+grep -q '^SDF: written' "$work/sdf.log" && [ -s "$work/ssu_full.sdf" ] || fail "no SDF, see $work/sdf.log"
+
+# The SRAM runs on its functional model, which has no timing to annotate.
+python3 "$root/tests/clock/drop_cells.py" "$work/ssu_full.sdf" "$work/ssu.sdf" RM_IHPSG13_2P_256x32_c2_bm_bist \
+  >>"$work/sdf.log" || fail "SDF filter failed, see $work/sdf.log"
+grep '^SDF: ' "$work/sdf.log"
+
+cat >"$work/files.f" <<LIST
+-DFUNCTIONAL
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$netlist
+$root/tests/clock/tb_rate_switch.sv
+LIST
+
+# SIMULATIONS
+# One run for each start offset of clk_lr against clk_hr
+run=0
+for offset in $offsets; do
+  "$root/tools/sim_netlist.sh" sdf "$work/files.f" tb_rate_switch "$work/run_$run.log" \
+    "+SDF=$work/ssu.sdf" "+LR_OFFSET=$offset" &
+  run=$((run + 1))
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+done
+wait
+
+# RESULTS
+python3 "$root/tests/clock/summarize.py" "$work" $offsets

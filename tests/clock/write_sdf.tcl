@@ -1,0 +1,40 @@
+# sta -no_init -exit tests/clock/write_sdf.tcl, with SSU_NETLIST and SSU_SDF set
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_verilog $::env(SSU_NETLIST)
+link_design ssu
+
+# INPUT DRIVERS
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_bx clk_hr clk_lr clk_scan}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_bx_n rst_core_n test_mode scan_en pkt_valid pkt_data[*] frm_ready}]
+set_load 0.020 [all_outputs]
+
+# IDEAL NETWORKS
+# Before layout the clock and reset trees are single nets with thousands of pins,
+# which would put 6 to 20 ns on their drivers. Each such net is cut from its pins
+# here and given the load of a tree root instead, as the tree that layout builds
+# will present. The simulation itself runs on the whole netlist.
+set root_load 0.030
+set tree_drivers {}
+foreach pattern {u_scan_mux_core.u_buf/X u_scan_mux_bx.u_buf/X g_engine*.u_clk_gate.u_cell/GCLK
+                 u_reset_sync_core.u_bypass/X u_reset_sync_bx.u_bypass/X} {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+        puts "SDF: no pin matches $pattern"
+        exit 1
+    }
+    lappend tree_drivers {*}$pins
+}
+foreach driver $tree_drivers {
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    foreach load $loads {
+        disconnect_pin $net $load
+    }
+    set_load $root_load $net
+    puts "SDF: ideal net [get_full_name $net] from [get_full_name $driver], [llength $loads] pins"
+}
+
+write_sdf -divider . -digits 4 $::env(SSU_SDF)
+puts "SDF: written $::env(SSU_SDF)"
