@@ -84,3 +84,4 @@ congestion: $(BUILD)/placed.def
 
 # OWN CHECKS
 include tests/checks.mk
+include tests/floorplan/floorplan.mk

@@ -1,0 +1,24 @@
+# FLOORPLAN RULES
+# The layout tool's databases are read through DEF copies in the check's own folder.
+FLOORPLAN_CHECK_BUILD := build/floorplan_check
+FLOORPLAN_CHECK_INPUTS := build/ssu/placed.def $(FLOORPLAN_CHECK_BUILD)/floorplan.def \
+    $(FLOORPLAN_CHECK_BUILD)/global_place.def build/ssu/scan_chains.txt
+
+.PHONY: check-floorplan check-floorplan-bad
+
+$(FLOORPLAN_CHECK_BUILD)/%.def: build/ssu/%.odb tests/floorplan/export_def.tcl
+	@test -n "$(LAYOUT_RUN)" || (echo "floorplan check: LAYOUT_RUN is not set, include tools/tools.mk"; exit 1)
+	@mkdir -p $(dir $@)
+	FLOORPLAN_CHECK_ODB=$< FLOORPLAN_CHECK_DEF=$@ $(LAYOUT_RUN) tests/floorplan/export_def.tcl \
+	    > $(@:.def=.log) 2>&1 || (cat $(@:.def=.log); rm -f $@; exit 1)
+
+check-floorplan: $(FLOORPLAN_CHECK_INPUTS)
+	python3 tests/floorplan/check_floorplan.py --def build/ssu/placed.def \
+	    --floorplan-def $(FLOORPLAN_CHECK_BUILD)/floorplan.def \
+	    --regions-def $(FLOORPLAN_CHECK_BUILD)/global_place.def \
+	    --chains build/ssu/scan_chains.txt > $(FLOORPLAN_CHECK_BUILD)/check_floorplan.rpt; \
+	status=$$?; cat $(FLOORPLAN_CHECK_BUILD)/check_floorplan.rpt; exit $$status
+
+check-floorplan-bad: $(FLOORPLAN_CHECK_INPUTS)
+	tests/floorplan/check_floorplan_bad.sh build/ssu/placed.def $(FLOORPLAN_CHECK_BUILD)/floorplan.def \
+	    $(FLOORPLAN_CHECK_BUILD)/global_place.def build/ssu/scan_chains.txt $(FLOORPLAN_CHECK_BUILD)/bad
