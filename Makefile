@@ -25,7 +25,7 @@ place: $(BUILD)/placed.def
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 SETTINGS_synth := NUM_ENGINES=$(NUM_ENGINES)
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
+    flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
 INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH)
 INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
 INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
@@ -82,6 +82,29 @@ congestion: $(BUILD)/placed.def
 	$(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
 	grep -i "overflow" $(BUILD)/congestion.log | tail -12
 
-# OWN CHECKS
+# LATER STAGES AND OWN CHECKS
+include flow/backend.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
+
+# SIGN-OFF GROUPS
+# Every run of the sign-off command gets its own folder, since a run empties it.
+.PHONY: function ci
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its own checks, early
+# sign-off of the placed layout and equivalence of its netlist with the RTL.
+CI_STEPS := function place early equiv check-floorplan check-scan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -9,6 +9,27 @@ set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
     u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
     u_scan_mux_core.u_mux u_scan_mux_core.u_buf u_scan_mux_bx.u_mux u_scan_mux_bx.u_buf}]
 
+# MODES AND CORNERS
+# Every mode is loaded at the slow and the fast corner before the tree is built, so
+# the clk_lr side of the clock mux is balanced as the clk_hr side is, and hold is
+# repaired for all of them. Each mode's scenes exist before its constraints are
+# read, so its port budgets count from its own tree.
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+set modes {hr lr shift}
+foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_constraints constraints/ssu_$mode.sdc
+}
+set_mode $timing_mode
+set all_scenes [lmap scene [get_scenes] { get_name $scene }]
+
 # CLOCK TREES
 # The builder traces each clock through the fixed mux cells, so the core tree starts at
 # the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
@@ -17,42 +38,17 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew
 report_cts -out_file $reports/cts.rpt
 
-# The clk_lr side of the clock mux has too few flops to get a tree. A buffer ahead of
-# them gives them one, as the clk_hr side has, and leaves the gate on the pin.
-set lr_flop_pins {}
-foreach pin [get_pins -of_objects [get_nets clk_lr] -filter "direction == input"] {
-    if {[get_full_name $pin] ne "u_clk_mux.u_gate_lr.u_cell/CLK"} {
-        lappend lr_flop_pins $pin
-    }
-}
-insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $lr_flop_pins \
-    -buffer_name clkbuf_lr_mux -net_name clknet_lr_mux
-
 # SETUP REPAIR
 # Port budgets follow the tree, so the constraints are read again before the repair.
 set ::clock_tree_built 1
-read_constraints $sdc_file
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-
-# MODES AND CORNERS
-# Hold is repaired with every mode loaded at the slow and the fast corner. Each mode's
-# scenes exist before its constraints are read, so port budgets count from its own tree.
-set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
-foreach lib $fast_libs {
-    read_liberty $lib
-}
-foreach mode {hr lr shift} {
+foreach mode $modes {
     set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     read_constraints constraints/ssu_$mode.sdc
 }
 set_mode $timing_mode
-set all_scenes [lmap scene [get_scenes] { get_name $scene }]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 
 # HOLD REPAIR
 # The margin is kept everywhere, since hold into the map macros needs it.
@@ -65,9 +61,9 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_latency -digits 3 > $reports/cts_latency.rpt
-report_clock_skew -digits 3 > $reports/cts_skew.rpt
 foreach scene $all_scenes {
+    report_clock_latency -scenes $scene -digits 3 > $reports/cts_latency_$scene.rpt
+    report_clock_skew -scenes $scene -digits 3 > $reports/cts_skew_$scene.rpt
     report_checks -path_delay min_max -scenes $scene -format end -group_path_count 5 -digits 3 \
         > $reports/cts_slack_$scene.rpt
 }

@@ -53,6 +53,7 @@ set_routing_layers -signal $signal_layers
 
 # MACROS AND PINS
 source flow/macros.tcl
+source flow/ties.tcl
 source flow/pins.tcl
 
 # SCAN SWAP

@@ -38,6 +38,7 @@ set side_channel 60.0               ;# outside each macro column
 set bank_channel 70.0               ;# between the two macros of a bank
 set bank_gap 20.0                   ;# between the backs of two banks
 set macro_halo 5.0
+set tie_group 8                ;# tied macro pins that share one tie cell
 
 # PINS
 set west_layers {Metal3 Metal5}

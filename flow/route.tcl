@@ -1,0 +1,104 @@
+set ::clock_tree_built 1
+set from_db $::env(SSU_BUILD)/cts.odb
+source flow/load.tcl
+set reports $build_dir/reports
+
+# GLOBAL ROUTE
+# Detailed routing takes most of the run on this kit, and crowding Metal2 slows it,
+# so the lower layers keep spare tracks.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+with_output_to_variable route_log {
+    global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+}
+puts -nonewline $route_log
+# The last column of the total line of the congestion table is the overflow.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)\s*$} $route_log -> overflow]} {
+    error "route: no congestion table in the global route's output"
+}
+
+# MODES AND CORNERS
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+foreach lib $fast_libs {
+    read_liberty $lib
+}
+foreach mode {hr lr shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    read_constraints constraints/ssu_$mode.sdc
+}
+set_mode $timing_mode
+
+# TIMING AT GLOBAL ROUTE
+proc worst_slack {scene side} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -group_path_count 1 -format slack_only -digits 3
+    }
+    set slacks [regexp -all -inline -- {-?\d+\.\d+} $text]
+    if {![llength $slacks]} {
+        error "no $side paths in scene $scene"
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+
+proc negative_sum {scene side} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -group_path_count 100000 -format end -slack_max 0 -digits 4
+    }
+    set total 0.0
+    foreach {line slack} [regexp -all -inline -line {\s(-\d+\.\d+) \(VIOLATED\)} $text] {
+        set total [expr {$total + $slack}]
+    }
+    return $total
+}
+
+estimate_parasitics -global_routing
+set setup_wns [worst_slack hr_slow max]
+set setup_tns [negative_sum hr_slow max]
+set hold_wns [worst_slack hr_fast min]
+set channel [open $reports/route_global.rpt w]
+puts $channel [format "overflow %d tracks\nsetup hr slow wns %.3f tns %.3f\nhold hr fast wns %.3f" \
+    $overflow $setup_wns $setup_tns $hold_wns]
+foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    puts $channel [format "%-10s setup %.3f hold %.3f" $scene [worst_slack $scene max] [worst_slack $scene min]]
+}
+close $channel
+puts [string trim [read [open $reports/route_global.rpt]]]
+report_checks -path_delay max -scenes hr_slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/route_global_setup.rpt
+report_checks -path_delay min -scenes {hr_slow hr_fast shift_fast} -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/route_global_hold.rpt
+
+# Detailed routing starts only from a global route without overflow and with setup
+# nearly met, since neither is mended in the detailed route.
+set route_setup_limit -0.15
+if {$overflow > 0} {
+    error "route: global route overflows by $overflow tracks, see $reports/route_congestion.rpt"
+}
+if {$setup_wns < $route_setup_limit} {
+    error "route: setup misses by [format %.3f $setup_wns] ns at global route"
+}
+
+# REPAIR AT GLOBAL ROUTE
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_supplies
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp
+check_supplies
+check_antennas -report_file $reports/route_antennas_global.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+write_db $build_dir/route.odb
