@@ -8,3 +8,6 @@ SYNTHESIS_SUMMARY = grep "FLOW-040"
 # PLACE AND ROUTE
 LAYOUT := laypnr
 LAYOUT_RUN = $(LAYOUT) -exit
+
+# LAYOUT VIEWS (GDS merge)
+PYTHON_EXE ?= /opt/eda/bin/python
