@@ -1,0 +1,50 @@
+include = "signoff/ssu.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/ssu/synth/ssu.synth.v"
+def = "build/ssu/final/ssu.def"
+gds = "build/ssu/final/ssu.gds"
+
+# MODES
+[[mode]]
+name = "hr"
+sdc = ["constraints/ssu_hr.sdc"]
+
+[[mode]]
+name = "lr"
+sdc = ["constraints/ssu_lr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# PORTS BEYOND THE SPECIFICATION'S MODES
+# While the chains shift, the functional ports still reach scan flops through
+# their data pins, so they get the scan ports' budget against clk_scan.
+[[timing.port]]
+name = ["stub_*", "hit_in*", "pkt_data*", "pkt_valid", "frm_ready"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["hit_out*", "pkt_ready", "frm_data*", "frm_valid"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+# In hr and lr the stitched chains are still timed paths, each against the clock
+# of its own tree.
+[[timing.port]]
+name = "scan_in*"
+modes = ["hr", "lr"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["hr", "lr"]
+output_pct = [0.0, 40.0]
