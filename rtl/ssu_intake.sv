@@ -43,19 +43,37 @@ module ssu_intake (
   end
 
   // BINNER
-  // Each bank takes its first four valid lanes in lane order.
+  // A lane goes to its bank's slot given by the number of valid lanes of that bank
+  // before it; lanes past the fourth of a bank are dropped.
+  logic [3:0][7:0]      lane_in_bank;
+  logic [3:0][7:0][3:0] lanes_before;
+
   always_comb begin
-    logic [2:0] slot [4];
-    logic [1:0] bank;
-    binned = '0;
-    for (int b = 0; b < 4; b++) begin
-      slot[b] = 3'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_in_bank[bank][lane] = stub_q[16 * lane + 15] && (stub_q[16 * lane + 9 +: 2] == 2'(bank));
+      end
     end
-    for (int lane = 0; lane < 8; lane++) begin
-      bank = stub_q[16 * lane + 10 -: 2];
-      if (stub_q[16 * lane + 15] && slot[bank] < 3'd4) begin
-        binned[64 * bank + 16 * slot[bank] +: 16] = stub_q[16 * lane +: 16];
-        slot[bank] = slot[bank] + 3'd1;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      lanes_before[bank][0] = 4'd0;
+      for (int lane = 1; lane < 8; lane++) begin
+        lanes_before[bank][lane] = lanes_before[bank][lane - 1] + 4'(lane_in_bank[bank][lane - 1]);
+      end
+    end
+  end
+
+  always_comb begin
+    binned = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lane_in_bank[bank][lane] && lanes_before[bank][lane] == 4'(slot)) begin
+            binned[64 * bank + 16 * slot +: 16] = stub_q[16 * lane +: 16];
+          end
+        end
       end
     end
   end
