@@ -48,3 +48,19 @@ input_pct = [0.0, 40.0]
 name = "scan_out*"
 modes = ["hr", "lr"]
 output_pct = [0.0, 40.0]
+
+# MUTANTS
+# Without cell delays the gated engine clock and the core clock edge fall in
+# one instant, and the engines' input registers would take the data of the next
+# cycle. The clock wrappers are therefore simulated as the kit cells are written.
+[[mutants.keep]]
+module = "ssu_clk_gate"
+reason = "its kit cell's delay orders the gated clock edge after the data launched on the core clock"
+
+[[mutants.keep]]
+module = "ssu_clk_scan_mux"
+reason = "a clock path of kit cells; its delay belongs to every register behind it"
+
+[[mutants.keep]]
+module = "ssu_clk_mux"
+reason = "a clock path of kit cells whose delays order the switch"
