@@ -84,6 +84,7 @@ congestion: $(BUILD)/placed.def
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk
+include tools/equiv.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
 
