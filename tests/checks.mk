@@ -19,7 +19,7 @@ check-xstate-bad:
 
 # SCAN FLUSH
 # Runs on the netlist written with the chains stitched.
-SCAN_NETLIST ?= build/ssu/placed.v
+SCAN_NETLIST ?= build/equiv/ssu.placed.v
 
 .PHONY: check-scan check-scan-bad
 
