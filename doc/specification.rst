@@ -223,3 +223,50 @@ location after global placement, in eight chains: chains 0 and 1 on the
 ``clk_bx`` tree and chains 2 to 7 on the core tree. No chain crosses trees and
 none ends on a synchronizer's first stage. The clock-mux flops are not scanned.
 The scan ports are in the RTL, with the outputs tied low until stitching.
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis at 52% starting utilization,
+counted as standard cells after the scan swap plus macros over the core area.
+With four engines (run r01 in runs/):
+
+================================ ==============
+item                             area (um2)
+================================ ==============
+standard cells, synthesized      389,421
+scan swap (4,583 flops)          66,518
+eight macros                     770,133
+sum                              1,226,072
+core at 52%                      2,357,831
+================================ ==============
+
+At 1.6:1 this gives a core of 1,942.6 x 1,217.2 um after rounding to whole
+sites (0.48 um) and rows (3.78 um), inside a 10 um margin.
+
+The macros stand in two columns of four, flush with the south core edge. Each
+column has a 60 um side channel on its outer side. In a bank the lower macro is
+mirrored (MX) with its pins up and the upper one (R0) faces it with its pins
+down across a channel of 70 um, which holds the read-data registers under the
+``B_DOUT`` pins, the bank write registers and the tie cells of the macros' tied
+inputs. The backs of the two banks of a column are about 22 um apart, under a
+hard placement blockage. A column is 711.5 um tall and 702.8 um wide, so the
+centre column between them is 1,942.6 - 2 x (60 + 702.8) = 416.5 um wide. It
+holds the scheduler and crossbar level with the bank channels and the engines
+above them.
+
+The north band above the columns (about 494 um) holds the intake over the west
+column, the packet receiver, cone table and dispatch in the middle, and the
+packer over the east column. The hit bus stages sit in 40 um strips at the west
+and east edges of the band, and the bus crosses it on Metal3 and Metal5.
+
+Pins: ``stub_in``, ``stub_bc0`` and ``hit_in`` on the north half of the west
+edge (Metal3, Metal5), ``hit_out`` and ``frm_*`` on the north half of the east
+edge, and the packet port, clocks, resets, test and scan pins on the north edge
+(Metal2, Metal4), with ``clk_hr`` next to ``clk_lr`` at the centre. The south
+edge has no pins.
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, TopMetal1
+stripes over the whole block and Metal5 stripes over the macros that cross their
+Metal4 supply pins and join TopMetal1. The supply pins are the TopMetal1
+stripes, and nothing is drawn on TopMetal2, which is left to the chip.
