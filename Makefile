@@ -98,7 +98,7 @@ function:
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
-CI_STEPS := function place early equiv check-floorplan check-scan
+CI_STEPS := function place early equiv check-floorplan check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \

@@ -28,3 +28,14 @@ check-scan:
 
 check-scan-bad:
 	tests/scan/scan_flush_bad.sh $(SCAN_NETLIST) build/ssu/scan_chains.txt $(CHECKS_BUILD)/scan_flush_bad
+
+# MACRO INPUT REGISTERS
+# No register in front of a macro's address, data or enable pins may have a
+# live asynchronous reset.
+.PHONY: check-sram-inputs check-sram-inputs-bad
+
+check-sram-inputs:
+	python3 tests/sram_inputs/check_sram_inputs.py $(SCAN_NETLIST)
+
+check-sram-inputs-bad:
+	tests/sram_inputs/check_sram_inputs_bad.sh $(SCAN_NETLIST) $(CHECKS_BUILD)/sram_inputs_bad
