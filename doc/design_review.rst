@@ -40,7 +40,8 @@ now stands. The last column names the covering test or run, not its result, and
        and both clock trees cross its band as well.
      - minor
      - Every group that crosses the band is listed and crosses on Metal2 and Metal4.
-     - floorplan-rules check after global placement, nets crossing the hit-bus band (planned)
+     - check-floorplan, nets crossing the hit-bus band (after global placement; after global
+       route planned)
    * - O4
      - The engine range left out three engines, which the requirements accept.
      - minor
@@ -74,8 +75,8 @@ now stands. The last column names the covering test or run, not its result, and
      - serious
      - The combining gate and the gates ahead of it are chosen for matched rise and fall delay.
        Requirement 8 is shown on the synthesized netlist.
-     - requirement 8 simulation on the synthesized netlist, tests/clock/ (planned), duty cycle
-       of the routed tree at slow and fast (planned)
+     - check-req8, the requirement 8 simulation on the synthesized netlist (tests/clock/), duty
+       cycle of the routed tree at slow and fast (planned)
    * - L4
      - K was read live, so a K write accepted under back-pressure changed regions already in the
        engines and the packer.
@@ -97,7 +98,8 @@ now stands. The last column names the covering test or run, not its result, and
      - serious
      - The centre column runs the full core height (about 0.63 mm2), intake and packer sit over
        the macro columns, and side channels are 60 um.
-     - floorplan-rules check after global placement, cell area per region and overflow (planned)
+     - check-floorplan (cell area per region after global placement), global-route overflow
+       in runs/
    * - B2
      - The locked size of 64,000 cells, with the tolerance of sign-off's size check, would pass
        a netlist of 96,000 cells.
@@ -138,7 +140,8 @@ now stands. The last column names the covering test or run, not its result, and
      - serious
      - Address, data and mask registers of both ports have no reset, and the port enables are
        cleared synchronously. The reset minimum lengths include those cycles.
-     - test=resets, sign-off hold at the fast corner (every macro input is now a clocked path)
+     - check-sram-inputs (every register in front of a macro input has a constant reset),
+       test=resets, sign-off hold at the fast corner
    * - R5
      - With only touched banks read, seeds 100, 768, 1280 and 1792 at half-width 255 read bank 3
        four times in four regions, not six. Plain lockstep still puts seeds 100 and 1792 both on
