@@ -73,5 +73,15 @@ foreach column {west east} {
         create_blockage -region [list [expr {$x1 + $macro_halo}] $core_y0 $core_x1 $column_top] -max_density 30
     }
 }
+
+# The centre column's edges take every wire that leaves a bank channel or turns round
+# the top of a column. Soft blockages keep global placement off them and off the band
+# just above each corner, and later buffers may still use them.
+set centre_x0 [expr {$column_x(west) + $macro_width + $macro_halo}]
+set centre_x1 [expr {$column_x(east) - $macro_halo}]
+foreach {x0 x1} [list $centre_x0 [expr {$centre_x0 + $centre_edge_width}] \
+        [expr {$centre_x1 - $centre_edge_width}] $centre_x1] {
+    create_blockage -region [list $x0 $core_y0 $x1 [expr {$column_top + $centre_edge_width}]] -soft
+}
 puts [format "macros: columns at x %.2f and %.2f, top at y %.2f, centre column %.2f um wide" \
     $column_x(west) $column_x(east) $column_top [expr {$column_x(east) - $column_x(west) - $macro_width}]]

@@ -25,9 +25,18 @@ foreach clock {clk_bx clk_hr clk_lr clk_scan} {
 set west_ports [ports_matching {^(stub_in|stub_bc0|hit_in)}]
 set east_ports [ports_matching {^(hit_out|frm_)}]
 set north_ports [ports_matching {^(pkt_|rst_|test_mode|scan_)}]
-set half_height [expr {$die_y1 / 2.0}]
-set_io_pin_constraint -pin_names $west_ports -region left:$half_height-[expr {$die_y1 - 20.0}]
-set_io_pin_constraint -pin_names $east_ports -region right:$half_height-[expr {$die_y1 - 20.0}]
+# The side edges' pins stand beside the north band, above the macro columns. A pin
+# lower down would need a wire up the side channel, which carries the write data.
+set column_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_top [expr {max($column_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+set side_pins_y0 [expr {max($die_y1 / 2.0, $column_top + 10.0)}]
+set side_pins_y1 [expr {$die_y1 - 20.0}]
+set_io_pin_constraint -pin_names $west_ports -region left:$side_pins_y0-$side_pins_y1
+set_io_pin_constraint -pin_names $east_ports -region right:$side_pins_y0-$side_pins_y1
 set_io_pin_constraint -pin_names $north_ports -region top:*
 
 place_pins -hor_layers $west_layers -ver_layers $north_layers -exclude bottom:* -corner_avoidance 20.0

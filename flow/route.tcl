@@ -4,11 +4,10 @@ source flow/load.tcl
 set reports $build_dir/reports
 
 # GLOBAL ROUTE
-# Detailed routing takes most of the run on this kit, and crowding Metal2 slows it,
-# so the lower layers keep spare tracks.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The same spare tracks as in the congestion trial of the placed block.
+dict for {layers share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
 with_output_to_variable route_log {
     global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 }

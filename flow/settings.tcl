@@ -38,6 +38,7 @@ set side_channel 60.0               ;# outside each macro column
 set bank_channel 70.0               ;# between the two macros of a bank
 set bank_gap 20.0                   ;# between the backs of two banks
 set macro_halo 5.0
+set centre_edge_width 30.0          ;# soft keep-out along each edge of the centre column
 set tie_group 8                ;# tied macro pins that share one tie cell
 
 # PINS
@@ -49,14 +50,22 @@ set clock_pin_pitch 4.8
 set rail_width 0.44
 set top_stripe_width 2.2
 set top_stripe_pitch 75.6
-set top_stripe_offset 13.6
+# The offset keeps the stripes' via stacks down to the rails out of the first 30 um of
+# the centre column beside each macro column, where the bank channels' wires turn,
+# and puts two stripes over each side channel.
+set top_stripe_offset 7.56
 set macro_stripe_width 2.0
 set macro_stripe_pitch 20.0
 set macro_stripe_offset 5.0
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.50
 set hit_stage_width 40.0            ;# hit bus register columns at the west and east edges
 
 # REPAIR
 set setup_margin 0.0
+
+# ROUTE
+# Global routing leaves these shares of each layer's tracks free; most of Metal1 is
+# kept for pin access, and the spare tracks on Metal2 and Metal3 speed up detailed routing.
+set route_layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
