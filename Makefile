@@ -109,3 +109,4 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+include tests/clock_tree/clock_tree.mk

@@ -1,0 +1,26 @@
+# CLOCK TREE FIGURES
+# Skew and insertion delay of both trees with the macro clock pins, and the core
+# latency at the frm_* registers, from the layout as it stands. These targets never
+# start a layout stage.
+CLOCK_TREE_DEF ?= build/ssu/final/ssu.def
+CLOCK_TREE_PARASITICS ?= auto
+CLOCK_TREE_BUILD := build/clock_figures
+
+.PHONY: check-clock-tree check-clock-tree-bad check-clock-tree-estimate
+
+check-clock-tree:
+	tests/clock_tree/clock_figures.sh $(CLOCK_TREE_DEF) $(CLOCK_TREE_BUILD) $(CLOCK_TREE_PARASITICS)
+
+check-clock-tree-bad:
+	tests/clock_tree/clock_figures_bad.sh $(CLOCK_TREE_DEF) $(CLOCK_TREE_BUILD)/bad $(CLOCK_TREE_PARASITICS)
+
+# Before routing, the tree is measured on the clock tree database with wires
+# estimated from placement, so its figures are estimates.
+check-clock-tree-estimate:
+	@test -n "$(LAYOUT_RUN)" || (echo "clock figures: LAYOUT_RUN is not set, include tools/tools.mk"; exit 1)
+	@test -f build/ssu/cts.odb || (echo "clock figures: no build/ssu/cts.odb"; exit 1)
+	@mkdir -p $(CLOCK_TREE_BUILD)/estimate
+	CLOCK_FIGURES_ODB=build/ssu/cts.odb CLOCK_FIGURES_DEF=$(CLOCK_TREE_BUILD)/estimate/cts.def \
+	    $(LAYOUT_RUN) tests/clock_tree/write_def.tcl > $(CLOCK_TREE_BUILD)/estimate/write_def.log 2>&1 \
+	    || (cat $(CLOCK_TREE_BUILD)/estimate/write_def.log; exit 1)
+	tests/clock_tree/clock_figures.sh $(CLOCK_TREE_BUILD)/estimate/cts.def $(CLOCK_TREE_BUILD)/estimate placement
