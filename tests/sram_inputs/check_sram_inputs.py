@@ -34,7 +34,7 @@ def constant(net, drivers, depth=0):
     """The value of a net that a tie cell drives through buffers and inverters, else None."""
     if net in ("1'b1", "1'h1"):
         return 1
-    if net in ("1'b0", "1'h0") or net not in drivers or depth > 20:
+    if net in ("1'b0", "1'h0") or net not in drivers or depth > 200:
         return None if net not in ("1'b0", "1'h0") else 0
     cell, _, pins = drivers[net]
     if cell == "sg13g2_tiehi":
