@@ -24,7 +24,7 @@
     {"port": "clk_hr", "period_ns": 7.272, "target_ns": 7.272},
     {"port": "clk_lr", "period_ns": 14.545, "target_ns": 14.545},
     {"port": "clk_bx", "period_ns": 24.95, "target_ns": 24.95},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 50.0}
+    {"port": "clk_scan", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_bx_n", "active": "low", "sync": false}],

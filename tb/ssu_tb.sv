@@ -54,7 +54,7 @@ module ssu_tb;
   localparam int HOLD_EDGES = 16;
   localparam int HOLD_OLD_EDGES_MAX = 4;
   localparam int FRAMER_LOW_MAX = 16;
-  localparam int RELEASE_READY_EDGES = 8;
+  localparam int RELEASE_READY_EDGES = 12;
   localparam int ORBIT = 3564;
   localparam int LATENCY_LIMIT = 16;
 
@@ -145,13 +145,19 @@ module ssu_tb;
   endfunction
 
   // CLOCKS
+  // The schedule runs on while functional_clocks is low, so that edge numbers
+  // stay a function of time, and only the pins are held low.
+  bit     functional_clocks = 1'b1;
+  bit     bench_paused = 1'b0;       // core and crossing processes stand still
+  bit     crossing_hits_only = 1'b0; // crossing side checks hit_out only
+
   initial begin : hr_clock
     wait (setup_done);
     #(ps(first_hr_ps - SAMPLE_MARGIN_PS));
     forever begin
       -> hr_sample;
       #(ps(SAMPLE_MARGIN_PS));
-      clk_hr = 1'b1;
+      clk_hr = functional_clocks;
       hr_edges++;
       #(ps(period_hr_ps / 2));
       clk_hr = 1'b0;
@@ -165,7 +171,7 @@ module ssu_tb;
     forever begin
       -> lr_sample;
       #(ps(SAMPLE_MARGIN_PS));
-      clk_lr = 1'b1;
+      clk_lr = functional_clocks;
       lr_edges++;
       #(ps(period_lr_ps / 2));
       clk_lr = 1'b0;
@@ -179,7 +185,7 @@ module ssu_tb;
     forever begin
       -> bx_sample;
       #(ps(SAMPLE_MARGIN_PS));
-      clk_bx = 1'b1;
+      clk_bx = functional_clocks;
       bx_edges++;
       #(ps(period_bx_ps / 2));
       clk_bx = 1'b0;
@@ -310,11 +316,21 @@ module ssu_tb;
       int     row;
       @(bx_sample);
       s = bx_edges + 1;
+      if (bench_paused) continue;
 
-      if (s >= 3) begin
+      if (s >= 3 && hit_log.exists(s - 2)) begin
         if (hit_out !== hit_log[s - 2]) fail($sformatf("hit_out %h, expected hit_in of two cycles before %h", hit_out, hit_log[s - 2]));
         hit_checks++;
         hit_log.delete(s - 3);
+      end
+
+      if (crossing_hits_only) begin
+        #(ps(SAMPLE_MARGIN_PS + BX_DRIVE_PS));
+        stub_in = '0;
+        stub_bc0 = 1'b0;
+        hit_log[s + 1] = {random32(), random32(), random32(), random32()};
+        hit_in = hit_log[s + 1];
+        continue;
       end
 
       if (s > plan_length) begin
@@ -399,7 +415,7 @@ module ssu_tb;
   bit     hold_fresh = 1'b0;
   int     hold_old_left = 0;
   bit     hold_new_lr = 1'b0;
-  longint hold_new_base = 0;
+  longint hold_end_ps = 0;          // earliest time the window can end
   longint hold_deadline_ps = 0;
   int     hold_old_edges = 3;        // old-clock edges the bench waits before it moves
   bit     hold_random_old = 1'b0;
@@ -410,7 +426,8 @@ module ssu_tb;
   bit     core_reset_flag = 1'b0;
   bit     release_watch = 1'b0;
   bit     release_ready_seen = 1'b0;
-  bit     release_valid_held = 1'b0;
+  bit     release_in_hold = 1'b0;
+  int     resets_in_hold = 0;
   longint release_ps = 0;
   int     release_edges = 0;
   int     core_resets = 0;
@@ -449,6 +466,7 @@ module ssu_tb;
   // measurements
   int     stream_active = 0;
   int     stream_offer_gaps = 0;
+  longint stream_first_accept = -1;
   longint stream_edges [$];
   bit     latency_armed = 1'b0;
   longint latency_accept_edge = 0;
@@ -587,6 +605,7 @@ module ssu_tb;
         end
         expected.push_back(entry);
         if (latency_armed) latency_accept_edge = edge_number;
+        if (item.stream != 0 && item.stream == stream_active && stream_first_accept < 0) stream_first_accept = edge_number;
       end
       PACKET_WRITE: begin
         bit changed;
@@ -599,12 +618,29 @@ module ssu_tb;
           hold_fresh = 1'b1;
           hold_old_left = hold_random_old ? random_range(1, HOLD_OLD_EDGES_MAX) : hold_old_edges;
           hold_new_lr = model.rate_lr;
-          hold_new_base = core_edges_at(hold_new_lr, edge_ps);
+          hold_end_ps = hold_earliest_end(hold_new_lr, edge_ps, edge_number);
           hold_deadline_ps = edge_ps + 13 * period_bx_ps;
         end
       end
       default: ;
     endcase
+  endfunction
+
+  // The core edges of the window are up to four old-clock edges after the
+  // write and then new-clock edges only, so the window cannot end before the
+  // earliest of these cases. The bench cannot see when the core restarts,
+  // so a shorter window is caught only where it ends before this time.
+  function automatic longint hold_earliest_end(bit new_lr, longint write_ps, longint write_edge);
+    longint earliest;
+    longint old_ps;
+    longint end_ps;
+    earliest = core_edge_ps(new_lr, core_edges_at(new_lr, write_ps) + HOLD_EDGES);
+    for (int old_edges = 1; old_edges <= HOLD_OLD_EDGES_MAX; old_edges++) begin
+      old_ps = core_edge_ps(!new_lr, write_edge + old_edges);
+      end_ps = core_edge_ps(new_lr, core_edges_at(new_lr, old_ps) + HOLD_EDGES - old_edges);
+      if (end_ps < earliest) earliest = end_ps;
+    end
+    return earliest;
   endfunction
 
   function automatic string describe(region_entry_t entry);
@@ -721,12 +757,13 @@ module ssu_tb;
         rst_core_n = 1'b0;
         core_reset_flag = 1'b1;
         core_resets++;
+        release_in_hold = hold_active;
+        if (hold_active) resets_in_hold++;
         #(ps(core_reset_length_ps));
         rst_core_n = 1'b1;
         release_ps = now_ps();
         release_watch = 1'b1;
         release_ready_seen = 1'b0;
-        release_valid_held = 1'b1;
         release_edges = 0;
       end
     join_none
@@ -757,6 +794,7 @@ module ssu_tb;
 
     if (on_lr) @(lr_sample);
     else @(hr_sample);
+    if (bench_paused) return;
     cycle_edge = core_edges_at(on_lr, now_ps()) + 1;
     cycle_edge_ps = core_edge_ps(on_lr, cycle_edge);
     samples++;
@@ -779,11 +817,11 @@ module ssu_tb;
       if (release_watch && cycle_edge_ps > release_ps && !on_lr) begin
         release_edges++;
         if (ready === 1'b1) release_ready_seen = 1'b1;
-        if (pkt_valid !== 1'b1) release_valid_held = 1'b0;
         if (release_ready_seen) begin
           release_watch = 1'b0;
-        end else if (release_edges > RELEASE_READY_EDGES && release_valid_held) begin
-          fail($sformatf("pkt_ready still low %0d core edges after rst_core_n release with a packet offered", release_edges));
+        end else if (release_edges > RELEASE_READY_EDGES) begin
+          fail($sformatf("pkt_ready still low %0d clk_hr edges after rst_core_n release%s", release_edges,
+                         release_in_hold ? ", reset inside a rate switch hold" : ""));
           release_watch = 1'b0;
         end
       end
@@ -792,7 +830,7 @@ module ssu_tb;
       if (hold_active && !hold_fresh) begin
         bit in_window;
         if (hold_old_left > 0) in_window = 1'b1;
-        else in_window = (core_edges_at(hold_new_lr, cycle_edge_ps) - hold_new_base) <= HOLD_EDGES - HOLD_OLD_EDGES_MAX;
+        else in_window = cycle_edge_ps <= hold_end_ps;
         if (in_window) begin
           if (ready !== 1'b0 || valid !== 1'b0)
             fail($sformatf("pkt_ready %b frm_valid %b inside the rate switch hold (%s edge %0d)", ready, valid,
@@ -1064,6 +1102,7 @@ module ssu_tb;
   task automatic measure_stream(int stream, int regions, output int rate);
     stream_active = stream;
     stream_offer_gaps = 0;
+    stream_first_accept = -1;
     stream_edges.delete();
     until_sent();
     until_idle();
@@ -1121,6 +1160,7 @@ module ssu_tb;
   localparam int E_BEND = 4;       // half-width 200, predicted bend 3, bend width 2
   localparam int E_BANK = 5;       // offset 0, half-width 255
   localparam int E_SWAP = 7;       // rewritten between two requests
+  localparam int E_RANK = 8;       // half-width 255, predicted bend 1
 
   longint directed_base;
 
@@ -1169,6 +1209,15 @@ module ssu_tb;
                              make_stub(1544, 0), make_stub(1545, 0), make_stub(1546, 0), make_stub(1547, 0));
     planted[p + 19] = lanes8(make_stub(1548, 0), make_stub(1549, -1), make_stub(1550, 0), make_stub(1551, 0),
                              make_stub(1552, 0));
+    // weights 15 and 14 only, in both crossings and both banks
+    planted[p + 20] = lanes8(make_stub(1030, 1), make_stub(800, 0), make_stub(1031, 0), make_stub(801, 1),
+                             make_stub(802, -1), make_stub(1032, 0), make_stub(803, 0), make_stub(1033, -1));
+    planted[p + 21] = lanes8(make_stub(810, 0), make_stub(1040, 0), make_stub(811, 1), make_stub(1041, 0),
+                             make_stub(812, 0), make_stub(813, -1), make_stub(1042, 1), make_stub(1043, 0));
+    planted[p + 22] = lanes8(make_stub(2040, 1), make_stub(5, 0), make_stub(2041, 2), make_stub(6, 1),
+                             make_stub(2042, 0), make_stub(7, 2));
+    planted[p + 23] = lanes8(make_stub(8, 1), make_stub(2043, 1), make_stub(9, 0), make_stub(2044, 0),
+                             make_stub(10, 1), make_stub(2045, 2), make_stub(11, 1));
   endfunction
 
   task automatic run_directed();
@@ -1187,6 +1236,7 @@ module ssu_tb;
     push_write(6, make_cone(-100, 20, -3, 4));
     push_write(E_SWAP, make_cone(0, 50, 0, 7));
     for (int entry = 8; entry < CONE_ENTRIES; entry++) push_write(entry, random_cone());
+    push_write(E_RANK, make_cone(0, 255, 1, 7));
     // addresses 33 to 63 would turn on lr and K = 4 if taken as control
     for (int address = 33; address < 64; address++) push_write(address, (address % 2) ? 24'hFFFFFF : 24'h000004);
     push_packet({2'b10, 6'd32, 24'h000007});
@@ -1203,7 +1253,7 @@ module ssu_tb;
     until_sent();
     if (samples - written_sample > 6) fail($sformatf("packet after a same-rate control write waited %0d cycles", samples - written_sample));
 
-    wait_for_map(24);
+    wait_for_map(28);
     p = directed_base;
 
     // K = 4 on every case
@@ -1221,6 +1271,17 @@ module ssu_tb;
     push_request_at(p + 16, 256, E_BANK);
     push_request_at(p + 16, 1792, E_BANK);
     push_request_at(p + 18, 1792, E_BANK);
+    // weights 15 and 14 only, so the ties decide every rank
+    push_request_at(p + 20, 1024, E_BANK);
+    push_request_at(p + 20, 1024, E_RANK);
+    push_request_at(p + 20, 1000, E_ONE);
+    push_request_at(p + 20, 1000, E_RANK);
+    push_request_at(p + 20, 810, E_ONE);
+    push_request_at(p + 20, 1050, E_ONE);
+    push_request_at(p + 22, 0, E_BANK);
+    push_request_at(p + 22, 0, E_RANK);
+    push_request_at(p + 22, 2047, E_ONE);
+    push_request_at(p + 21, 1024, E_RANK);
     // a stub in several windows
     push_request_at(p + 2, 1100, E_ONE);
     push_request_at(p + 2, 1000, E_ONE);
@@ -1243,6 +1304,8 @@ module ssu_tb;
       push_request_at(p + 2, 1024, E_TWO);
       push_request_at(p + 0, 1500, E_ONE);
       push_request_at(p + 18, 1792, E_BANK);
+      push_request_at(p + 20, 1024, E_RANK);
+      push_request_at(p + 22, 0, E_BANK);
     end
     push_control(3, 1'b0);
     for (int k = 1; k <= 4; k++) begin
@@ -1384,6 +1447,144 @@ module ssu_tb;
         random_traffic(10, 0);
       end
     end
+    if (resets_in_hold < HOLD_EDGES) fail($sformatf("bench: only %0d core resets inside a rate switch hold", resets_in_hold));
+    $display("INFO %0d core resets inside a rate switch hold", resets_in_hold);
+
+    run_test_mode();
+  endtask
+
+  // TEST MODE
+  // The functional clocks are held low and every register runs on clk_scan
+  // with scan_en low. The map macros are disabled in test mode, so a request
+  // is checked for its tag and word count only.
+  localparam int SCAN_CYCLES = 60;
+
+  task automatic run_test_mode();
+    longint     period_scan_ps;
+    bit [127:0] hit_scan [int];
+    bit [31:0]  packets [$];
+    bit [7:0]   tags [$];
+    int         words_left [$];
+    int         k_now;
+    bit [31:0]  packet;
+    bit         offered;
+    int         words_seen;
+    int         ready_edges;
+    logic       ready;
+    logic       valid;
+    logic [39:0] data;
+
+    period_scan_ps = longint'(period_ns * 1000.0 * 50.0 / 7.272);
+    until_idle();
+    cycles(4);
+    bench_paused = 1'b1;
+    functional_clocks = 1'b0;
+    #(ps(2 * period_bx_ps));
+    pkt_valid = 1'b0;
+    frm_ready = 1'b1;
+    clk_scan = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #(ps(period_scan_ps));
+
+    // requests, with K changed between them
+    k_now = model.k();
+    packets.push_back(make_request(8'h11, 300, 0, 1'b0));
+    packets.push_back(make_write(CONTROL_ADDRESS, {21'h0, model.rate_lr, 2'd3}));
+    packets.push_back(make_request(8'h5c, 1100, 3, 1'b0));
+    packets.push_back({2'b10, 30'(make_request(8'h77, 700, 1, 1'b0))});
+    packets.push_back(make_request(8'ha3, 2000, 7, 1'b1));
+    packets.push_back(make_write(CONTROL_ADDRESS, {21'h0, model.rate_lr, 2'd0}));
+    packets.push_back(make_request(8'h3e, 10, 31, 1'b0));
+    offered = 1'b0;
+    words_seen = 0;
+    ready_edges = 0;
+
+    for (int scan_edge = 1; scan_edge <= SCAN_CYCLES; scan_edge++) begin
+      ready = pkt_ready;
+      valid = frm_valid;
+      data = frm_data;
+
+      if (scan_edge >= 3 && hit_out !== hit_scan[scan_edge - 2])
+        fail($sformatf("test mode: hit_out %h, expected hit_in of two clk_scan edges before %h", hit_out, hit_scan[scan_edge - 2]));
+      if (ready !== 1'b0 && ready !== 1'b1) fail($sformatf("test mode: pkt_ready is %b", ready));
+      if (valid !== 1'b0 && valid !== 1'b1) fail($sformatf("test mode: frm_valid is %b", valid));
+      if (ready === 1'b1) ready_edges++;
+
+      // word taken at this edge
+      if (valid === 1'b1) begin
+        if (words_left.size() == 0) begin
+          fail($sformatf("test mode: word %h with no request outstanding", data));
+        end else begin
+          if (data[39:32] !== tags[0]) fail($sformatf("test mode: word %h, expected tag %h", data, tags[0]));
+          words_seen++;
+          words_left[0]--;
+          if (words_left[0] == 0) begin
+            void'(words_left.pop_front());
+            void'(tags.pop_front());
+          end
+        end
+      end
+
+      // packet taken at this edge
+      if (offered && ready === 1'b1) begin
+        offered = 1'b0;
+        case (packet_kind(packet))
+          PACKET_REQUEST: begin
+            tags.push_back(packet[7:0]);
+            words_left.push_back((k_now + 1) / 2);
+          end
+          PACKET_WRITE: begin
+            void'(model.write_register(packet));
+            k_now = model.k();
+          end
+          default: ;
+        endcase
+      end
+      if (!offered && packets.size() > 0 && scan_edge >= 4) begin
+        packet = packets.pop_front();
+        offered = 1'b1;
+      end
+      pkt_valid = offered;
+      pkt_data = offered ? packet : random32();
+      hit_scan[scan_edge] = {random32(), random32(), random32(), random32()};
+      hit_in = hit_scan[scan_edge];
+
+      #(ps(period_scan_ps / 5));
+      clk_scan = 1'b1;
+      #(ps(period_scan_ps / 2));
+      clk_scan = 1'b0;
+      #(ps(period_scan_ps - period_scan_ps / 5 - period_scan_ps / 2));
+    end
+    pkt_valid = 1'b0;
+    if (offered || packets.size() > 0) fail($sformatf("test mode: %0d packets not taken", packets.size() + int'(offered)));
+    if (words_left.size() > 0) fail($sformatf("test mode: %0d requests not answered", words_left.size()));
+    if (ready_edges == 0) fail("test mode: pkt_ready never high");
+    $display("INFO test mode: %0d clk_scan edges, %0d words, pkt_ready high at %0d edges", SCAN_CYCLES, words_seen, ready_edges);
+
+    // back to functional operation through both resets
+    test_mode = 1'b0;
+    #(ps(period_hr_ps));
+    rst_bx_n = 1'b0;
+    rst_core_n = 1'b0;
+    hit_log.delete();
+    crossing_hits_only = 1'b1;
+    functional_clocks = 1'b1;
+    bench_paused = 1'b0;
+    pulse_core_reset(8 * period_lr_ps + 2000, 0);
+    fork
+      begin
+        #(ps(6 * period_bx_ps));
+        rst_bx_n = 1'b1;
+      end
+    join_none
+    cycles(2);
+    while (rst_core_n !== 1'b1) next_cycle();
+    cycles(RELEASE_READY_EDGES + 4);
+    push_control(2, 1'b0);
+    push_packet({2'b11, 30'(random32())});
+    push_write(33, 24'(random32()));
+    until_idle();
   endtask
 
   // CROSSING RESET TEST
@@ -1625,9 +1826,63 @@ module ssu_tb;
     end
   endtask
 
+  // SPREAD STREAMS AT EACH PHASE
+  // Lower banks 0, 1, 3, 2 with the third region on one bank, and 0, 2, 3, 1
+  // with the fourth on one bank. Both are spread, and both fall to two regions
+  // in three cycles if the bank schedule's cycle classes repeat every two
+  // cycles instead of four.
+  localparam int ALIGNED_REGIONS = 120;
+
+  function automatic void push_spread_region(int bank, bit two_banks, int stream);
+    int        entry;
+    int        half_width;
+    int        low;
+    int        seed_position;
+    bit [23:0] cone;
+    entry = random_range(0, 7);
+    cone = model.cone[entry];
+    half_width = int'(cone[14:7]);
+    if (two_banks) low = 512 * bank + random_range(512 - 2 * half_width, 511);
+    else low = 512 * bank + random_range(0, 511 - 2 * half_width);
+    seed_position = wrap_position(low + half_width - int'($signed(cone[23:15])));
+    if (window_low(11'(seed_position), cone) / 512 != bank || window_two_banks(11'(seed_position), cone) != two_banks)
+      fail("bench: spread stream seed out of its bank");
+    push_request(seed_position, entry, 0, stream, 66, 120);
+  endfunction
+
+  task automatic aligned_streams(output int worst);
+    int banks [2][4];
+    bit two_banks [2][4];
+    banks = '{'{0, 1, 3, 2}, '{0, 2, 3, 1}};
+    two_banks = '{'{1, 1, 0, 1}, '{1, 1, 1, 0}};
+    worst = 1000;
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      bit [3:0] phases_seen;
+      phases_seen = '0;
+      for (int alignment = 0; alignment < 4; alignment++) begin
+        int stream;
+        int rate;
+        stream = 10 + 4 * pattern + alignment;
+        until_idle();
+        cycles(2);
+        while ((cycle_edge + 1) % 4 != alignment) next_cycle();
+        for (int index = 0; index < ALIGNED_REGIONS; index++)
+          push_spread_region(banks[pattern][index % 4], two_banks[pattern][index % 4], stream);
+        measure_stream(stream, ALIGNED_REGIONS, rate);
+        if (stream_first_accept >= 0) phases_seen[stream_first_accept % 4] = 1'b1;
+        $display("INFO spread pattern %0d, first request taken at clk_hr edge %0d: %0d regions per thousand cycles",
+                 pattern, stream_first_accept, rate);
+        if (rate < worst) worst = rate;
+      end
+      if (phases_seen != 4'hF) fail($sformatf("bench: spread pattern %0d started at phases %b only", pattern, phases_seen));
+    end
+  endtask
+
   task automatic run_workload();
     int rate_rotating;
     int rate_seeds;
+    int rate_aligned;
+    int slowest;
     stub_valid_percent = 60;
     startup();
     for (int entry = 0; entry < 8; entry++)
@@ -1647,10 +1902,16 @@ module ssu_tb;
     end
     measure_stream(2, STREAM_REGIONS, rate_seeds);
 
-    $display("INFO regions per thousand cycles: rotating two-bank %0d, seeds 100/768/1280/1792 %0d", rate_rotating, rate_seeds);
-    $display("FIGURE regions_per_kcycle %0d", (rate_rotating < rate_seeds) ? rate_rotating : rate_seeds);
-    if (rate_rotating < 1000 || rate_seeds < 1000)
-      fail($sformatf("spread streams run at %0d and %0d regions per thousand cycles, limit 1000", rate_rotating, rate_seeds));
+    aligned_streams(rate_aligned);
+
+    $display("INFO regions per thousand cycles: rotating two-bank %0d, seeds 100/768/1280/1792 %0d, phase-aligned spread %0d",
+             rate_rotating, rate_seeds, rate_aligned);
+    slowest = rate_rotating;
+    if (rate_seeds < slowest) slowest = rate_seeds;
+    if (rate_aligned < slowest) slowest = rate_aligned;
+    $display("FIGURE regions_per_kcycle %0d", slowest);
+    if (slowest < 1000)
+      fail($sformatf("spread streams run at %0d regions per thousand cycles, limit 1000", slowest));
   endtask
 
   task automatic run_patterns();
