@@ -64,3 +64,28 @@ reason = "a clock path of kit cells; its delay belongs to every register behind 
 [[mutants.keep]]
 module = "ssu_clk_mux"
 reason = "a clock path of kit cells whose delays order the switch"
+
+# CROSSINGS
+# The rate bit reaches the clock mux's synchronizers on clk_hr and clk_lr, and
+# each gate's on-state reaches the other clock's synchronizer as its interlock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pkt_rx.rate_q", "u_clk_mux.hr_on_q", "u_clk_mux.lr_on_q"]
+reason = "rate bit and gate interlock of the glitch-free clock mux, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bx_n"]
+reason = "asynchronous reset pin, asserted at once and released through a two-flop synchronizer on clk_bx"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asynchronous reset pin, released through two-flop synchronizers on the core clock, clk_hr and clk_lr"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
