@@ -1,6 +1,11 @@
 set from_db $::env(SSU_BUILD)/global_place.odb
 source flow/load.tcl
 
+# PORT BUFFERS
+# Every switching port, the stitched scan ports included, meets a buffer of its
+# own before any logic, so the block's pins load and drive one known cell.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
