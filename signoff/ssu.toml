@@ -1,4 +1,4 @@
-include = "signoff/ssu.limits.toml"
+include = ["signoff/ssu.limits.toml", "signoff/ssu.power.toml"]
 design = "design.json"
 patience = 2
 
