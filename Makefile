@@ -95,6 +95,31 @@ include tests/floorplan/floorplan.mk
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
+# FULL SIGN-OFF
+# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command,
+# then the project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/ssu
+OWN_CHECKS := check-req8 check-xstate check-scan check-sram-inputs check-floorplan check-clock-tree
+
+.PHONY: signoff pins timing-summary
+
+pins: $(BUILD)/final/ssu.def
+	@mkdir -p $(BUILD)/views
+	python3 flow/pin_order.py $(BUILD)/final/ssu.def $(BUILD)/views/ssu_pins.csv
+
+timing-summary:
+	python3 flow/timing_summary.py $(SIGNOFF_OUT)/report.json $(BUILD)/views/ssu_timing.txt
+
+signoff: gds handoff pins equiv
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory timing-summary || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/ssu.v || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
