@@ -77,6 +77,9 @@ early: $(BUILD)/placed.def
 pictures: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pictures.tcl > $(BUILD)/pictures.log 2>&1
 
+picture-final: $(BUILD)/final/ssu.def
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl > $(BUILD)/picture_final.log 2>&1
+
 # CONGESTION
 congestion: $(BUILD)/placed.def
 	$(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || (tail -20 $(BUILD)/congestion.log; exit 1)
@@ -93,7 +96,7 @@ include tests/floorplan/floorplan.mk
 .PHONY: function ci
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS and the hand-off views, runs the sign-off command,

@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something. WNS and TNS are setup at the slow
 corner (1.08 V, 125 C) in mode ``hr``, hold is the worst hold slack, overflow
-is global-route overflow in tracks, and area is the standard-cell area (the
-macros' 770,133 um2 apart). A dash marks a figure that the run does not give.
+is global-route overflow in tracks, DRC counts the router's violations and the
+sign-off deck's markers, and area is the standard-cell area (the macros' 770,133
+um2 apart). A dash marks a figure that the run does not give.
 
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 run stage reached                   commit  WNS (ns) TNS (ns) hold (ns) overflow DRC   area (um2) record
@@ -12,8 +13,12 @@ run stage reached                   commit  WNS (ns) TNS (ns) hold (ns) overflow
 r01 synthesis, units kept apart     9641831 -        -        -         -        -     418,664    `r01 <r01_first_synthesis.rst>`_
 r02 placement and repair            9641831 0        0        -0.68     8,402    -     494,863    `r02 <r02_first_placement.rst>`_
 r03 clock tree, global route        d6e35ff 0        0        +0.021    0        -     -          `r03 <r03_routable_placement.rst>`_
+r04 routed, full sign-off (FAIL)    d6e35ff 0        0        +0.059    0        0     513,500    `r04 <r04_first_signoff.rst>`_
+r05 routed, full sign-off (PASS)    2e788ab 0        0        +0.065    0        0     512,223    `r05 <r05_signoff_pass.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
 trial global route at placement. In r03 hold is before the repair at global
-route, at the fast corner.
+route, at the fast corner. From r04 on the figures are the sign-off's, with its
+own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
++0.880 ns), hold the worst over all modes at the fast corner.

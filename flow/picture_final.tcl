@@ -1,0 +1,13 @@
+set build_dir $::env(SSU_BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_def $build_dir/final/ssu.def
+
+# ROUTED LAYOUT
+# Signal wires on, supplies and fill left out so that the units stay visible.
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+    $build_dir/final.png
