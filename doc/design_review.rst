@@ -112,7 +112,7 @@ now stands. The last column names the covering test or run, not its result, and
      - minor
      - No change. Sign-off's clock figures leave out the macro clock pins, so own scripts
        measure these and fail the sign-off build when over.
-     - clock scripts on the routed layout, every corner and mode (planned)
+     - check-clock-tree on the routed layout, every corner and mode (run r05)
    * - R1
      - Address 235 occurs in every lap, not only the last. A request for crossing 235 of a full
        lap read N+1 at address 0 and missed its late stubs, in 13 of 14 laps.

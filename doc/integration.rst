@@ -2,9 +2,8 @@ LEIPZIG-SSU integration notes
 =============================
 
 The block ``ssu`` is a flat strip between the pixel array and the uplink framer,
-with eight SRAM macros along its south edge. Its outline is planned at about
-2,080 x 1,300 um (1.6:1, long east to west), an estimate until the floorplan is
-built. The ports are defined in LEIPZIG-SSU interface, and these notes give what
+with eight SRAM macros along its south edge. Its die is 1,960.8 x 1,236.06 um
+(1.6:1, long east to west), as built in run r05. The ports are defined in LEIPZIG-SSU interface, and these notes give what
 the chip top has to provide and what it receives.
 
 Clocks
@@ -28,7 +27,8 @@ The block's SDC creates the clocks on their ports and places no generated clock
 on the mux. The core insertion delay is held to 2.7 ns from the pin through the
 mux, and the clock latency at the ``frm_*`` registers differs by at most 150 ps
 between ``hr`` and ``lr``, so the framer can time that port on the same
-sources. Neither figure is measured yet.
+sources. On the routed layout of run r05 the insertion delay is at most 1.949 ns
+and the difference 11 ps at the slow corner and 4 ps at the fast one.
 
 Rate switch
 -----------
@@ -38,8 +38,10 @@ from the edge that takes it, of which at most 4 are edges of the old clock.
 ``pkt_ready`` and ``frm_valid`` stay low throughout, and the sender and the
 framer must move to the new clock inside the window. The core clock stops for a
 few cycles and restarts on the new clock with no phase shorter than 3.6 ns, and
-the switch completes within eight ``clk_lr`` cycles. That is requirement 8, and
-its simulation on the synthesized netlist is planned but not built yet.
+the switch completes within eight ``clk_lr`` cycles. That is requirement 8. Its
+simulation on the synthesized netlist (``make check-req8``) gives a shortest
+phase of 3.629 ns and switches of at most 5.49 ``clk_lr`` cycles. A core reset
+stops the core clock until the mux restarts it on ``clk_hr`` after the release.
 
 Requests and the crossing number
 --------------------------------
@@ -126,14 +128,18 @@ are in the pin order file of the hand-off.
 Power
 -----
 
-The block's supply and ground pins are its TopMetal1 stripes, which run over
-the whole block, macros included. Nothing is drawn on TopMetal2. The chip's
-TopMetal2 straps cross the stripes and feed the block there, and the block's
-IR-drop analysis places its sources at those crossings, so the strap positions
-must be agreed with the chip top. The 3% static IR drop per rail is the block's
-share of the chip's budget, and the drop in the chip's own grid comes on top.
-Neither the stripe pitch nor the block's IR drop is known yet, because the
-power grid is not built.
+The block's supply and ground pins are its TopMetal1 stripes, which run
+north-south over the whole block, macros included: 26 for VDD and 26 for VSS,
+2.2 um wide at a pitch of 75.6 um (VDD from x = 55.44 um, VSS from x = 17.64
+um). Nothing is drawn on TopMetal2. The chip's TopMetal2 straps cross the
+stripes and feed the block there. The block's IR-drop analysis assumes one
+east-west strap of each net at y = 150 um and one at y = 1,050 um, and places
+its sources at their crossings with the stripes (signoff/ssu.power.toml, made
+by flow/power_sources.py). With that feed the static drop is 0.217% on VDD and
+0.226% on VSS on the workload's 64.1 mW (run r05). The 3% per rail is the
+block's share of the chip's budget, and the drop in the chip's own grid comes
+on top. Straps placed elsewhere change the figure, so their positions must be
+agreed with the chip top and the analysis repeated.
 
 Hand-off views
 --------------
@@ -151,6 +157,9 @@ pin order      side, layer and position of every pin
 timing summary setup and hold per mode and corner, port budgets, clock figures
 ============== ==============================================================
 
-``make handoff`` builds every view from a clean checkout. It runs the flow from
-synthesis to the routed layout where that has not been run and collects the
-views in the build folder. No view has been built yet.
+``make handoff pins`` builds the LEF, Liberty, SPEF, netlist, SDC and pin order
+files in build/ssu/views/ from a clean checkout, running the flow from synthesis
+to the routed layout where needed, and ``make signoff`` adds the GDS, the full
+sign-off run and the timing summary (build/ssu/views/ssu_timing.txt). The views
+of run r05 were built this way. The SDC of each mode in the hand-off is the
+one the layout tool writes out; the source constraints are in constraints/.
