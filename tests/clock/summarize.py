@@ -24,7 +24,7 @@ for run, offset in enumerate(offsets):
     summary = re.search(r"^SUMMARY offset \S+ shortest_phase_ns (\S+) switch_lr_cycles (\S+)$", text, re.M)
     closing = re.search(r"^rate switch at offset \S+: (\d+) passed, (\d+) failed$", text, re.M)
     # Every SDF entry must land, and no timing check may fire.
-    errors = re.findall(r"^(?:Error|error|%Error|poppy: error|.*not applied|.*timing check|.*[Vv]iolation).*", text, re.M)
+    errors = re.findall(r"^(?:Error|error|%Error|\S+: error|.*not applied|.*timing check|.*[Vv]iolation).*", text, re.M)
     if not summary or not closing or errors:
         print(f"run {run} (offset {offset}): FAIL, run incomplete, see {log}")
         for line in errors[:5]:
