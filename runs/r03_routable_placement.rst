@@ -26,15 +26,15 @@ Fixes (flow of commit d6e35ff, RTL with the rewritten binner):
 
 .. image:: r03_congestion.png
 
-================================= ================ ================
-figure                            before (r02 + ties) after
-================================= ================ ================
-trial global route at placement   7,164 tracks     6 tracks
-global route after the clock tree 6,683 tracks     0 (worst 88%)
-setup WNS, hr, slow               +0.885 ns        +0.959 ns
-hold before repair at global route -0.353 ns       +0.021 ns (fast)
-instances after the clock tree    29,373           27,688
-================================= ================ ================
+================================== =================== ================
+figure                             before (r02, ties)  after
+================================== =================== ================
+trial global route at placement    7,164 tracks        6 tracks
+global route after the clock tree  6,683 tracks        0 (worst 88%)
+setup WNS, hr, slow                +0.885 ns           +0.959 ns
+hold before repair at global route -0.353 ns           +0.021 ns (fast)
+instances after the clock tree     29,373              27,688
+================================== =================== ================
 
 The clock tree after the change spreads clk_hr from 1.64 to 2.07 ns (skew 0.43
 ns rising, 0.55 ns falling, against 0.6 ns), and clk_bx by 0.29 ns; these are
