@@ -40,3 +40,8 @@ against lr at the ``frm_*`` registers -11 ps slow and -4 ps fast), requirement 8
 synthesized netlist with ideal clock trees), the four-state reset check, the
 scan flush on the routed netlist (eight chains), the macro input registers and
 the floorplan rules.
+
+A clean clone of commit ff844b0 ran ``make signoff`` from an empty build folder in 19
+minutes 42 seconds on 15 cores: the same SIGNOFF PASS, the sign-off's record
+check 19 of 19 (every main figure within 2% of runs/signoff.csv), and every own
+check passed.
