@@ -7,7 +7,7 @@ set reports $build_dir/reports
 # their cells. Their flops stay free, since the tree builder stops on a flop it may not touch.
 set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
     u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
-    u_scan_mux_core.u_mux u_scan_mux_core.u_buf u_scan_mux_bx.u_mux u_scan_mux_bx.u_buf}]
+    u_scan_mux_core.u_mux u_scan_mux_core.u_inv u_scan_mux_core.u_drive u_scan_mux_bx.u_mux u_scan_mux_bx.u_inv u_scan_mux_bx.u_drive}]
 
 # MODES AND CORNERS
 # Every mode is loaded at the slow and the fast corner before the tree is built, so

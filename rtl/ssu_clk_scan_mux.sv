@@ -15,11 +15,19 @@ module ssu_clk_scan_mux (
     .X  (clk_selected)
   );
 
-  // The mux cell rises about 35 ps faster than it falls at the slow corner.
-  // The buffer falls about 20 ps faster, so together they keep the clk_hr low phase above 3.6 ns.
-  sg13g2_buf_4 u_buf (
+  // The mux cell widens the high phase, and the buffers of the built tree narrow it
+  // by about 30 ps at the slow corner. An inverter pair drives the tree without
+  // adding to that, since each inverter's rise and fall cancel across the pair.
+  logic clk_selected_n;
+
+  sg13g2_inv_4 u_inv (
     .A (clk_selected),
-    .X (clk_out)
+    .Y (clk_selected_n)
+  );
+
+  sg13g2_inv_4 u_drive (
+    .A (clk_selected_n),
+    .Y (clk_out)
   );
 
 endmodule

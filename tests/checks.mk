@@ -39,3 +39,12 @@ check-sram-inputs:
 
 check-sram-inputs-bad:
 	tests/sram_inputs/check_sram_inputs_bad.sh $(SCAN_NETLIST) $(CHECKS_BUILD)/sram_inputs_bad
+
+# REQUIREMENT 8 ON THE ROUTED LAYOUT
+# The same switches on the final netlist, with the built trees and extracted
+# wires, at the slow and the fast corner.
+.PHONY: check-req8-routed
+
+check-req8-routed:
+	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_slow build/ssu/views/ssu_slow.spef slow
+	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_fast build/ssu/views/ssu_fast.spef fast

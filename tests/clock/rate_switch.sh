@@ -1,9 +1,12 @@
 #!/bin/bash
-# Usage: tests/clock/rate_switch.sh [NETLIST [WORK_DIR]]
+# Usage: tests/clock/rate_switch.sh [NETLIST [WORK_DIR [SPEF CORNER]]]
+# With a SPEF the netlist is the routed one, timed at that corner (slow or fast).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
 work=${2:-$root/build/checks/rate_switch}
+spef=${3:-}
+corner=${4:-slow}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 offsets="0.011 1.830 3.648 5.466 7.284 9.102 10.920 12.738"
 jobs=4
@@ -19,6 +22,10 @@ mkdir -p "$work"
 rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log
 
 # SLOW-CORNER SDF
+if [ -n "$spef" ]; then
+  [ -s "$spef" ] || fail "missing parasitics $spef"
+  export SSU_SPEF=$spef SSU_CORNER=$corner
+fi
 SSU_NETLIST=$netlist SSU_SDF=$work/ssu_full.sdf sta -no_init -exit "$root/tests/clock/write_sdf.tcl" >"$work/sdf.log" 2>&1
 grep -q '^SDF: written' "$work/sdf.log" && [ -s "$work/ssu_full.sdf" ] || fail "no SDF, see $work/sdf.log"
 

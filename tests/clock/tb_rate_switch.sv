@@ -73,7 +73,7 @@ module tb_rate_switch;
 
   // PROBES
   // The scan mux output of the core and clock pins behind it, found by instance
-  wire core = dut.\u_scan_mux_core.u_buf .X;
+  wire core = dut.\u_scan_mux_core.u_drive .Y;
   wire gate_hr = dut.\u_clk_mux.u_gate_hr.u_cell .GCLK;
   wire gate_lr = dut.\u_clk_mux.u_gate_lr.u_cell .GCLK;
   wire [PINS-1:0] probe = {

@@ -1,7 +1,14 @@
-# sta -no_init -exit tests/clock/write_sdf.tcl, with SSU_NETLIST and SSU_SDF set
+# sta -no_init -exit tests/clock/write_sdf.tcl, with SSU_NETLIST and SSU_SDF set, and
+# SSU_SPEF and SSU_CORNER (slow or fast) for a routed netlist
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set corner slow
+if {[info exists ::env(SSU_CORNER)]} {
+    set corner $::env(SSU_CORNER)
+}
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$macro_corner.lib
 read_verilog $::env(SSU_NETLIST)
 link_design ssu
 
@@ -10,6 +17,15 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_bx clk_hr clk_lr 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_bx_n rst_core_n test_mode scan_en pkt_valid pkt_data[*] frm_ready}]
 set_load 0.020 [all_outputs]
 
+# ROUTED NETLIST
+# The built trees and the extracted wires give the delays as they are.
+if {[info exists ::env(SSU_SPEF)]} {
+    read_spef $::env(SSU_SPEF)
+    write_sdf -divider . -digits 4 $::env(SSU_SDF)
+    puts "SDF: written $::env(SSU_SDF) at the $corner corner with [file tail $::env(SSU_SPEF)]"
+    exit 0
+}
+
 # IDEAL NETWORKS
 # Before layout the clock and reset trees are single nets with thousands of pins,
 # which would put 6 to 20 ns on their drivers. Each such net is cut from its pins
@@ -17,7 +33,7 @@ set_load 0.020 [all_outputs]
 # will present. The simulation itself runs on the whole netlist.
 set root_load 0.030
 set tree_drivers {}
-foreach pattern {u_scan_mux_core.u_buf/X u_scan_mux_bx.u_buf/X g_engine*.u_clk_gate.u_cell/GCLK
+foreach pattern {u_scan_mux_core.u_drive/Y u_scan_mux_bx.u_drive/Y g_engine*.u_clk_gate.u_cell/GCLK
                  u_reset_sync_core.u_bypass/X u_reset_sync_bx.u_bypass/X} {
     set pins [get_pins -quiet $pattern]
     if {[llength $pins] == 0} {

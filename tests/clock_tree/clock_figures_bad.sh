@@ -11,7 +11,7 @@ mkdir -p "$out"
 # The B_CLK pin of the lower macro of bank 0 leaves its leaf buffer and joins the
 # root net of the core tree, right behind the scan mux buffer.
 moved='( g_bank\[0\].u_bank.u_sram_low.u_macro B_CLK )'
-root='( u_scan_mux_core.u_buf X )'
+root='( u_scan_mux_core.u_drive Y )'
 awk -v moved="$moved" -v root="$root" '
     /^NETS / { in_nets = 1 }
     /^END NETS/ { in_nets = 0 }

@@ -50,7 +50,7 @@ module tb_xstate;
     .frm_ready  (1'b1)
   );
 
-  wire core = dut.\u_scan_mux_core.u_buf .X;
+  wire core = dut.\u_scan_mux_core.u_drive .Y;
 
   // CLOCKS
   always #(HR_HALF) clk_hr = ~clk_hr;
