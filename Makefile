@@ -102,7 +102,7 @@ function:
 # Rebuilds the layout to GDS and the hand-off views, runs the sign-off command,
 # then the project's own checks. Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/ssu
-OWN_CHECKS := check-req8 check-xstate check-scan check-sram-inputs check-floorplan check-clock-tree
+OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan check-clock-tree
 
 .PHONY: signoff pins timing-summary
 
