@@ -6,6 +6,28 @@ source flow/load.tcl
 # own before any logic, so the block's pins load and drive one known cell.
 buffer_ports -inputs -outputs
 
+# Inputs that buffer_ports leaves out, such as a reset that meets a synchronizer
+# and the pins held by case analysis, get their buffer here. Clock pins meet the
+# scan muxes' own cells.
+set block [ord::get_db_block]
+set port_buffers_added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match clk_* [$bterm getName]]} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+        incr port_buffers_added
+    }
+}
+puts "resize: $port_buffers_added input ports buffered by hand"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
