@@ -28,6 +28,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "resize: $port_buffers_added input ports buffered by hand"
 
+# Timing repair later rebuffers the reset trees and could hang a synchronizer on
+# the pin again, so the nets of these pins are closed to it.
+foreach name {rst_bx_n rst_core_n test_mode scan_en} {
+    [[$block findBTerm $name] getNet] setDoNotTouch 1
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
