@@ -3,7 +3,7 @@ LEIPZIG-SSU integration notes
 
 The block ``ssu`` is a flat strip between the pixel array and the uplink framer,
 with eight SRAM macros along its south edge. Its die is 1,960.8 x 1,236.06 um
-(1.6:1, long east to west), as built in run r05. The ports are defined in LEIPZIG-SSU interface, and these notes give what
+(1.6:1, long east to west), as built in run r06. The ports are defined in LEIPZIG-SSU interface, and these notes give what
 the chip top has to provide and what it receives.
 
 Clocks
@@ -27,8 +27,8 @@ The block's SDC creates the clocks on their ports and places no generated clock
 on the mux. The core insertion delay is held to 2.7 ns from the pin through the
 mux, and the clock latency at the ``frm_*`` registers differs by at most 150 ps
 between ``hr`` and ``lr``, so the framer can time that port on the same
-sources. On the routed layout of run r05 the insertion delay is at most 1.949 ns
-and the difference 11 ps at the slow corner and 4 ps at the fast one.
+sources. On the routed layout of run r06 the insertion delay is at most 1.935 ns
+and the difference 9 ps at the slow corner and 4 ps at the fast one.
 
 Rate switch
 -----------
@@ -40,7 +40,8 @@ framer must move to the new clock inside the window. The core clock stops for a
 few cycles and restarts on the new clock with no phase shorter than 3.6 ns, and
 the switch completes within eight ``clk_lr`` cycles. That is requirement 8. Its
 simulation on the synthesized netlist (``make check-req8``) gives a shortest
-phase of 3.629 ns and switches of at most 5.49 ``clk_lr`` cycles. A core reset
+phase of 3.621 ns and switches of at most 5.49 ``clk_lr`` cycles, and on the
+routed netlist 3.601 ns at the slow corner and 3.622 ns at the fast one. A core reset
 stops the core clock until the mux restarts it on ``clk_hr`` after the release.
 
 Requests and the crossing number
@@ -135,8 +136,8 @@ um). Nothing is drawn on TopMetal2. The chip's TopMetal2 straps cross the
 stripes and feed the block there. The block's IR-drop analysis assumes one
 east-west strap of each net at y = 150 um and one at y = 1,050 um, and places
 its sources at their crossings with the stripes (signoff/ssu.power.toml, made
-by flow/power_sources.py). With that feed the static drop is 0.217% on VDD and
-0.226% on VSS on the workload's 64.1 mW (run r05). The 3% per rail is the
+by flow/power_sources.py). With that feed the static drop is 0.235% on VDD and
+0.220% on VSS on the workload's 64.0 mW (run r06). The 3% per rail is the
 block's share of the chip's budget, and the drop in the chip's own grid comes
 on top. Straps placed elsewhere change the figure, so their positions must be
 agreed with the chip top and the analysis repeated.
@@ -161,5 +162,5 @@ timing summary setup and hold per mode and corner, port budgets, clock figures
 files in build/ssu/views/ from a clean checkout, running the flow from synthesis
 to the routed layout where needed, and ``make signoff`` adds the GDS, the full
 sign-off run and the timing summary (build/ssu/views/ssu_timing.txt). The views
-of run r05 were built this way. The SDC of each mode in the hand-off is the
+of run r06 were built this way. The SDC of each mode in the hand-off is the
 one the layout tool writes out; the source constraints are in constraints/.
