@@ -48,3 +48,7 @@ The routed phase margin is thin: 1 ps at the slow corner, at the clock pin of
 others. Requirement 8 asks for the synthesized netlist, where the margin is
 21 ps, and the routed check is ours. A tree built of inverters, or leaf buffers
 chosen for matched rise and fall, would widen it; neither was tried.
+
+A clean clone of commit 9d4292f ran ``make signoff`` from an empty build folder:
+SIGNOFF PASS, the record check 19 of 19 against runs/signoff.csv, and every own
+check passed, requirement 8 on the routed netlist included.
