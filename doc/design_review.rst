@@ -75,8 +75,8 @@ now stands. The last column names the covering test or run, not its result, and
      - serious
      - The combining gate and the gates ahead of it are chosen for matched rise and fall delay.
        Requirement 8 is shown on the synthesized netlist.
-     - check-req8, the requirement 8 simulation on the synthesized netlist (tests/clock/), duty
-       cycle of the routed tree at slow and fast (planned)
+     - check-req8, the requirement 8 simulation on the synthesized netlist (tests/clock/), and
+       check-req8-routed on the routed netlist at slow and fast (run r06)
    * - L4
      - K was read live, so a K write accepted under back-pressure changed regions already in the
        engines and the packer.
