@@ -23,7 +23,6 @@ place: $(BUILD)/placed.def
 # rewritten only when that hash changes, so a stage is redone on new content and
 # never on a new date alone.
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
-SETTINGS_synth := NUM_ENGINES=$(NUM_ENGINES)
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
 INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH)
@@ -43,14 +42,14 @@ $(BUILD)/stamps/repair.hash: $(BUILD)/detail_place.odb
 # SYNTHESIS
 $(BUILD)/synth/ssu.synth.v: $(BUILD)/stamps/synth.hash
 	@mkdir -p $(BUILD)/synth
-	$(SYNTHESIS_RUN) $(BUILD)/synth "$(NUM_ENGINES)" > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	$(SYNTHESIS_RUN) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	$(SYNTHESIS_SUMMARY) $(BUILD)/synth/synth.log
 
 # CELLS BY UNIT
 # A second synthesis keeps the units apart to count their cells.
 $(BUILD)/units/cells.rpt: $(BUILD)/stamps/synth.hash flow/unit_cells.py
 	@mkdir -p $(BUILD)/units
-	$(SYNTHESIS_RUN) $(BUILD)/units "$(NUM_ENGINES)" units > $(BUILD)/units/synth.log 2>&1 || (tail -20 $(BUILD)/units/synth.log; exit 1)
+	$(SYNTHESIS_RUN) $(BUILD)/units units > $(BUILD)/units/synth.log 2>&1 || (tail -20 $(BUILD)/units/synth.log; exit 1)
 	python3 flow/unit_cells.py $@ > $(BUILD)/units/unit_cells.rpt
 	cat $(BUILD)/units/unit_cells.rpt
 
@@ -87,6 +86,7 @@ congestion: $(BUILD)/placed.def
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
@@ -104,14 +104,7 @@ function:
 SIGNOFF_OUT := build/signoff/ssu
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan check-clock-tree
 
-.PHONY: signoff pins timing-summary
-
-pins: $(BUILD)/final/ssu.def
-	@mkdir -p $(BUILD)/views
-	python3 flow/pin_order.py $(BUILD)/final/ssu.def $(BUILD)/views/ssu_pins.csv
-
-timing-summary:
-	python3 flow/timing_summary.py $(SIGNOFF_OUT)/report.json $(BUILD)/views/ssu_timing.txt
+.PHONY: signoff
 
 signoff: gds handoff pins equiv
 	@failed=0; \

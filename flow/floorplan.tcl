@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# Utilization counts cells after the scan swap and the macros against the core.
+# The outline is fixed, so that the chip top can plan against it. Utilization is
+# reported against it, counting cells after the scan swap and the macros.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area_added 0.0
@@ -21,23 +22,22 @@ foreach inst [$block getInsts] {
         set scan_area_added [expr {$scan_area_added + $scan_flop_area - $area}]
     }
 }
-set core_area [expr {($cell_area + $scan_area_added + $macro_area) / $start_utilization}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {($cell_area + $scan_area_added + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, scan swap adds %.0f um2, macros %.0f um2" \
     $cell_area $scan_area_added $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites" \
-    [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites, starting utilization %.2f%%" \
+    $core_width $core_height $core_rows $core_sites [expr {100.0 * $utilization}]]
 
-# The die starts at the origin and the core margin is a whole number of sites and rows.
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_x1 [expr {$margin_x + $sites * $site_width}]
-set core_y1 [expr {$margin_y + $rows * $row_height}]
+# The die starts at the origin, and the margins are whole sites and rows.
+set margin_x [expr {$margin_sites * $site_width}]
+set margin_y [expr {$margin_rows * $row_height}]
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
     -core_area [list $margin_x $margin_y $core_x1 $core_y1]

@@ -27,9 +27,11 @@ set signal_layers Metal1-Metal5
 set site CoreSite
 
 # FLOORPLAN
-set start_utilization 0.52
-set aspect_ratio 1.6                ;# width over height
-set core_margin 10.0
+# The outline comes from the 52% derivation in the specification's floorplan section.
+set core_sites 4047                 ;# 1,942.56 um
+set core_rows 322                   ;# 1,217.16 um
+set margin_sites 21                 ;# 10.08 um
+set margin_rows 2                   ;# 7.56 um
 set scan_flop sg13g2_sdfrbpq_1
 set unscanned_flops {^u_clk_mux\.}
 

@@ -1,7 +1,7 @@
 # LEIPZIG-SSU stub selector, flat block "ssu"
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000
+cells = 56000                      # ceiling: twice the corrected 28,000 as placed
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +100,8 @@ min = 1000
 [[goal]]
 figure = "bench_first_word_cycles"    # FIGURE first_word_cycles, idle block, worse of the two rate modes
 max = 16
+
+# OUTLINE, FROM RTL FREEZE
+[[goal]]
+figure = "die_area_um2"               # 52% starting utilization at 1.6:1, four engines
+max = 2430000

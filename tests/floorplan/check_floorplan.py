@@ -12,6 +12,8 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.02
+CORE_SITES = 4047                   # the fixed outline of the specification's floorplan section
+CORE_ROWS = 322
 MACRO_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 MACRO_COUNT = 8
 SIDE_CHANNEL = 60.0
@@ -372,8 +374,7 @@ def main():
 
     # FLOORPLAN
     def check_settings():
-        expected = {"start_utilization": UTILIZATION, "aspect_ratio": ASPECT_RATIO,
-                    "bank_channel": BANK_CHANNEL}
+        expected = {"core_sites": CORE_SITES, "core_rows": CORE_ROWS, "bank_channel": BANK_CHANNEL}
         found = {name: float(setting(settings, name)) for name in expected}
         found["side_channel"] = float(setting(settings, "side_channel"))
         wrong = [name for name, value in expected.items() if abs(found[name] - value) > 1e-9]
@@ -386,7 +387,7 @@ def main():
         measured = ", ".join(f"{name} {value}" for name, value in found.items())
         if wrong:
             measured += f"; off target: {', '.join(wrong)}"
-        limit = (f"start_utilization {UTILIZATION}, aspect_ratio {ASPECT_RATIO}, side_channel >= {SIDE_CHANNEL}, "
+        limit = (f"core_sites {CORE_SITES}, core_rows {CORE_ROWS}, side_channel >= {SIDE_CHANNEL}, "
                  f"bank_channel {BANK_CHANNEL}, macro_master {MACRO_MASTER}, scan_flop {SCAN_FLOP}")
         return verdict(not wrong), measured, limit
 
