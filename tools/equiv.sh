@@ -17,7 +17,6 @@ done
 
 layout_run=${LAYOUT_RUN:-laypnr -exit}
 synthesis=${SYNTHESIS:-gatesyn}
-engines=${NUM_ENGINES:-}
 threads=8
 budget_rtl=300
 budget_placed=200
@@ -60,7 +59,7 @@ rename synthesize synthesize_plain
 proc synthesize {args} {
     synthesize_plain -stages $inputs/stages {*}\$args
 }
-set argv [list $folder/synth "$engines"]
+set argv [list $folder/synth]
 source tools/synth.tcl
 EOF
 $synthesis "$folder/synth/stages.tcl" > "$folder/synth/synth.log" 2>&1 \
@@ -90,10 +89,8 @@ strip_scan_out "$folder/synth/ssu.synth.v" "$inputs/ssu.synth.v" || fail "scan_o
 strip_scan_out "$netlist" "$inputs/ssu.placed.v" || fail "scan_out not taken off $netlist"
 
 # REFERENCE
-parameters=()
-[ -n "$engines" ] && parameters=(-G "NUM_ENGINES=$engines")
 $synthesis ref --top ssu --lib "$cell_lib" --lib "$macro_lib" --remove-port scan_out \
-  --threads $threads "${parameters[@]}" --findings "$folder/ref.findings" \
+  --threads $threads --findings "$folder/ref.findings" \
   -o "$inputs/ref.v" rtl/*.sv > "$folder/ref.log" 2>&1 \
   || fail "reference not written, see $folder/ref.log"
 

@@ -1,7 +1,6 @@
-# gatesyn tools/synth.tcl OUT_DIR [NUM_ENGINES] [units]
+# gatesyn tools/synth.tcl OUT_DIR [units]
 set out_dir [lindex $argv 0]
-set engines [lindex $argv 1]
-set count_units [expr {[lindex $argv 2] eq "units"}]
+set count_units [expr {[lindex $argv 1] eq "units"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count 8
@@ -25,16 +24,12 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-set parameters {}
-if {$engines ne ""} {
-    set parameters [list -parameter NUM_ENGINES=$engines]
-}
 # A count by unit keeps the units apart; the layout takes the flat netlist.
 if {$count_units} {
     set_keep_hierarchy {ssu_hit_pipe ssu_intake ssu_bank ssu_pkt_rx ssu_cone_table ssu_dispatch
                         ssu_sched ssu_xbar ssu_engine ssu_packer ssu_clk_mux}
 }
-read_rtl -top ssu {*}$parameters [lsort [glob rtl/*.sv]]
+read_rtl -top ssu [lsort [glob rtl/*.sv]]
 link_design ssu
 read_sdc -read_dir /opt/signoff constraints/ssu_hr.sdc
 
