@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the block's pin order for the chip top: each signal pin with its edge,
-layer and centre, ordered along each edge (west and east from south to north,
-north from west to east)."""
 import re
 import sys
 
@@ -23,6 +20,7 @@ def main():
         if distances[edge] > 2 * units:
             sys.exit(f"pin order: {name} is on no edge")
         rows.append((edge, x if edge in ("north", "south") else y, name, layer, x, y))
+    # Along each edge: west and east from south to north, north and south from west to east.
     rows.sort()
     with open(sys.argv[2], "w") as out:
         out.write("pin,edge,layer,x_um,y_um\n")

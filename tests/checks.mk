@@ -46,5 +46,5 @@ check-sram-inputs-bad:
 .PHONY: check-req8-routed
 
 check-req8-routed:
-	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_slow build/ssu/views/ssu_slow.spef slow
-	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_fast build/ssu/views/ssu_fast.spef fast
+	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_slow build/ssu/handoff/ssu_slow.spef slow
+	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_fast build/ssu/handoff/ssu_fast.spef fast
