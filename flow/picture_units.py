@@ -1,0 +1,363 @@
+#!/usr/bin/env python3
+import collections
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# UNITS
+# Legend order follows the data flow. The clock mux, scan muxes and reset
+# synchronizers are kept as a group of their own and drawn grey.
+UNITS = [
+    ('hit pipe', ('u_hit_pipe.',), 0x1f77b4),
+    ('intake', ('u_intake.',), 0x17becf),
+    ('bank channel registers', ('g_bank[',), 0x2ca02c),
+    ('packet receiver', ('u_pkt_rx.',), 0xbcbd22),
+    ('cone table', ('u_cone_table.',), 0x8c564b),
+    ('dispatch', ('u_dispatch.',), 0xff7f0e),
+    ('scheduler', ('u_sched.',), 0xd62728),
+    ('crossbar', (), 0xe377c2),
+    ('engine 0', ('g_engine[0].',), 0x9467bd),
+    ('engine 1', ('g_engine[1].',), 0x393b79),
+    ('engine 2', ('g_engine[2].',), 0x7b4173),
+    ('engine 3', ('g_engine[3].',), 0xe7ba52),
+    ('packer', ('u_packer.',), 0x008080),
+    ('clock mux and resets', ('u_clk_mux.', 'u_scan_mux_', 'u_reset_sync_'), None),
+]
+GREY = 0xa0a0a0
+MACRO_OUTLINE = 0x404040
+CROSSBAR = [unit for unit, _, _ in UNITS].index('crossbar')
+CLOCKS = len(UNITS) - 1
+
+# The crossbar has no registers of its own and the engines load its outputs
+# unchanged, so the engine input registers end the crossbar's paths.
+CROSSBAR_ENDS = re.compile(r'g_engine\[\d+\]\.u_engine\.input_')
+
+# Logic that neither its loads nor its drivers tie to one unit stays grey.
+# Most of it is the bank-slot choice, which dispatch and the scheduler share.
+# A share above 1% points to renamed registers or to nets that were not read.
+UNASSIGNED_LIMIT = 0.01
+
+SYNTHESIS_NAME = re.compile(r'_\d+_$')
+BUFFER_MASTER = re.compile(r'sg13g2_(buf|inv|dlygate)')
+SKIPPED_CLASSES = ('CORE SPACER', 'CORE ANTENNACELL', 'CORE WELLTAP')
+UNFOLLOWED_PINS = {'CLK', 'RESET_B', 'SET_B', 'SCE', 'SCD', 'A_CLK', 'B_CLK'}
+
+
+def unit_of(name):
+    for index, (_, prefixes, _) in enumerate(UNITS):
+        if prefixes and name.startswith(prefixes):
+            return index
+    return None
+
+
+def fail(message):
+    sys.exit(f'picture_units: {message}')
+
+
+# INPUTS
+if len(sys.argv) != 3:
+    fail('usage: picture_units.py DEF PNG')
+def_path, png_path = sys.argv[1:3]
+for variable in ('FLOW_HOME', 'PDK_ROOT'):
+    if variable not in os.environ:
+        fail(f'{variable} is not set')
+platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2')
+kit = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.ref')
+lef_paths = [
+    os.path.join(platform, 'lef', 'sg13g2_stdcell.lef'),
+    os.path.join(kit, 'sg13g2_sram', 'lef', 'RM_IHPSG13_2P_256x32_c2_bm_bist.lef'),
+]
+missing = [path for path in [def_path] + lef_paths if not os.path.isfile(path)]
+if missing:
+    fail(f'missing {" ".join(missing)}')
+
+# CELL VIEWS
+masters = {}
+for path in lef_paths:
+    master = pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'MACRO':
+            master = masters[words[1]] = {'size': None, 'class': '', 'inputs': set(), 'outputs': set()}
+        elif master is None:
+            continue
+        elif words[0] == 'CLASS' and pin is None:
+            master['class'] = ' '.join(words[1:]).rstrip(' ;')
+        elif words[0] == 'SIZE':
+            master['size'] = (float(words[1]), float(words[3]))
+        elif words[0] == 'PIN':
+            pin = words[1]
+        elif words[0] == 'DIRECTION' and pin:
+            master['outputs' if words[1] == 'OUTPUT' else 'inputs'].add(pin)
+        elif words[0] == 'END' and pin in words:
+            pin = None
+if not masters:
+    fail('no cells in the LEF files')
+
+
+# LAYOUT
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(';') or line.lstrip().startswith('END '):
+            yield ' '.join(text)
+            text = []
+
+
+section = None
+dbu = None
+die = None
+declared = {}
+found = collections.Counter()
+components = {}
+nets = []
+with open(def_path) as source:
+    for statement in statements(source):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS') and words[-1] == ';':
+            section = words[0]
+            declared[section] = int(words[1])
+            continue
+        if words[0] == 'END':
+            section = None
+            continue
+        if section is None:
+            if words[0] == 'UNITS':
+                dbu = int(words[3])
+            elif words[0] == 'DIEAREA':
+                die = [int(word) for word in words if word.lstrip('-').isdigit()]
+            continue
+        if words[0] != '-':
+            continue
+        found[section] += 1
+        name = words[1].replace('\\', '')
+        if section == 'COMPONENTS':
+            place = re.search(r'\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)', statement)
+            components[name] = (words[2], place and (int(place.group(1)), int(place.group(2)), place.group(3)))
+        elif section == 'NETS':
+            connections = statement.split(' + ')[0]
+            nets.append([(instance.replace('\\', ''), pin)
+                         for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', connections)])
+if dbu is None or not die or len(die) != 4 or not components:
+    fail(f'{def_path} lacks units, die area or components')
+for section, count in declared.items():
+    if found[section] != count:
+        fail(f'{def_path} holds {found[section]} of {count} {section}, so it is cut short or not read right')
+unknown = sorted({master for master, _ in components.values() if master not in masters})
+if unknown:
+    fail(f'cells not in the LEF files: {" ".join(unknown[:5])}')
+unplaced = [name for name, (_, place) in components.items() if place is None]
+if unplaced:
+    fail(f'{len(unplaced)} cells are not placed, among them {unplaced[0]}')
+
+# CELL KINDS
+# Buffers, inverters and delay cells that the layout steps added keep names
+# of their own and are drawn grey, as are the spare cells. Every other cell
+# without a unit's name is logic.
+kind = {}
+for name, (master, _) in components.items():
+    view = masters[master]
+    if view['class'] in SKIPPED_CLASSES or 'decap' in master:
+        kind[name] = 'skipped'
+    elif view['class'].startswith('BLOCK'):
+        kind[name] = 'macro'
+    elif name.startswith('spare_'):
+        kind[name] = 'spare cells'
+    elif 'tie' in master:
+        kind[name] = 'tie cells'
+    elif unit_of(name) is not None:
+        kind[name] = 'named'
+    elif SYNTHESIS_NAME.match(name) or not BUFFER_MASTER.match(master):
+        kind[name] = 'logic'
+    elif name.startswith(('clkbuf', 'clkload')):
+        kind[name] = 'clock tree'
+    else:
+        kind[name] = 'repair buffers'
+
+sequential = {name for name, (master, _) in components.items()
+              if kind[name] == 'macro' or masters[master]['inputs'] & {'CLK', 'GATE', 'GATE_N'}}
+
+# CONNECTIVITY
+# Clock, reset and scan pins are not followed, so the trees that reach every
+# unit leave no mark on the logic.
+loads = collections.defaultdict(list)
+drivers = collections.defaultdict(list)
+for net in nets:
+    sources = []
+    sinks = []
+    for instance, pin in net:
+        if instance == 'PIN' or instance not in components:
+            continue
+        view = masters[components[instance][0]]
+        if pin in view['outputs']:
+            sources.append(instance)
+        elif pin in view['inputs'] and pin not in UNFOLLOWED_PINS:
+            sinks.append(instance)
+    for source in sources:
+        loads[source].extend(sinks)
+    for sink in sinks:
+        drivers[sink].extend(sources)
+
+
+def endpoint_unit(name):
+    return CROSSBAR if CROSSBAR_ENDS.match(name) else unit_of(name)
+
+
+def cone(start, neighbours, register_unit, memo):
+    """Bit set of the units whose registers bound the logic cone from start."""
+    stack = [(start, False)]
+    while stack:
+        cell, expanded = stack.pop()
+        if not expanded:
+            if cell in memo:
+                continue
+            memo[cell] = 0
+            stack.append((cell, True))
+            stack.extend((other, False) for other in neighbours[cell]
+                         if other not in memo and other not in sequential)
+            continue
+        units = 0
+        for other in neighbours[cell]:
+            if other in sequential:
+                unit = register_unit(other)
+                units |= 0 if unit is None else 1 << unit
+            else:
+                units |= memo[other]
+        memo[cell] = units
+    return memo[start]
+
+
+def single(units):
+    return units.bit_length() - 1 if units and units & (units - 1) == 0 else None
+
+
+# ASSIGNMENT
+forward = {}
+backward = {}
+assigned = {}
+for name in components:
+    if kind[name] == 'named':
+        assigned[name] = unit_of(name)
+    elif kind[name] == 'logic':
+        unit = single(cone(name, loads, endpoint_unit, forward))
+        if unit is None:
+            unit = single(cone(name, drivers, unit_of, backward))
+        if unit is not None:
+            assigned[name] = unit
+
+# COUNTS
+counts = collections.Counter(assigned.values())
+others = collections.Counter(kind.values())
+logic = [name for name in components if kind[name] == 'logic']
+unassigned = [name for name in logic if name not in assigned]
+plain_logic = [name for name in logic if not BUFFER_MASTER.match(components[name][0])]
+plain_unassigned = [name for name in unassigned if not BUFFER_MASTER.match(components[name][0])]
+share = len(plain_unassigned) / max(len(plain_logic), 1)
+
+print(f'{"unit":<24} {"cells":>6}')
+for index, (unit, _, _) in enumerate(UNITS):
+    print(f'{unit:<24} {counts[index]:>6}')
+for group in ('clock tree', 'repair buffers', 'tie cells', 'spare cells'):
+    print(f'{group:<24} {others[group]:>6}')
+print(f'{"unassigned logic":<24} {len(unassigned):>6}')
+print(f'{"macros":<24} {others["macro"]:>6}')
+print(f'unassigned logic other than buffers and inverters: '
+      f'{len(plain_unassigned)} of {len(plain_logic)} ({100 * share:.2f}%, limit {100 * UNASSIGNED_LIMIT:.0f}%)')
+
+if share > UNASSIGNED_LIMIT:
+    fail(f'unassigned logic {100 * share:.2f}% is above {100 * UNASSIGNED_LIMIT:.0f}%, '
+         f'among them {" ".join(plain_unassigned[:5])}')
+empty = [unit for index, (unit, _, _) in enumerate(UNITS) if counts[index] == 0]
+if empty:
+    fail(f'no cells found for {", ".join(empty)}')
+
+# SHAPES
+layout = db.Layout()
+layout.dbu = 1 / dbu
+top = layout.create_cell('ssu')
+grey_layer = layout.layer(100, 0)
+macro_layer = layout.layer(101, 0)
+text_layer = layout.layer(102, 0)
+unit_layers = [layout.layer(index, 0) for index in range(len(UNITS))]
+
+for name, (master, (x, y, orientation)) in components.items():
+    if kind[name] == 'skipped':
+        continue
+    width, height = (round(size * dbu) for size in masters[master]['size'])
+    if orientation in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    unit = assigned.get(name)
+    if kind[name] == 'macro':
+        layer = macro_layer
+    elif unit is None or UNITS[unit][2] is None:
+        layer = grey_layer
+    else:
+        layer = unit_layers[unit]
+    top.shapes(layer).insert(db.Box(x, y, x + width, y + height))
+die_box = db.Box(*die)
+top.shapes(macro_layer).insert(die_box)
+
+# LEGEND
+pitch = round(42 * dbu)
+swatch = round(26 * dbu)
+left = die_box.right + round(60 * dbu)
+right = left + round(600 * dbu)
+row = die_box.top - pitch
+grey_count = (counts[CLOCKS] + others['clock tree'] + others['repair buffers']
+              + others['tie cells'] + others['spare cells'] + len(unassigned))
+entries = [(unit_layers[index], unit, counts[index])
+           for index, (unit, _, colour) in enumerate(UNITS) if colour is not None]
+entries += [(grey_layer, 'clock tree, clock mux,', grey_count),
+            (None, 'repair buffers, ties,', None), (None, 'spares, unassigned logic', None),
+            (macro_layer, 'SRAM macros', others['macro'])]
+for layer, label, count in entries:
+    if layer is not None:
+        top.shapes(layer).insert(db.Box(left, row, left + swatch, row + swatch))
+    baseline = row + swatch // 5
+    top.shapes(text_layer).insert(db.Text(label, db.Trans(left + swatch + round(15 * dbu), baseline)))
+    if count is not None:
+        number = db.Text(str(count), db.Trans(right, baseline))
+        number.halign = db.Text.HAlignRight
+        top.shapes(text_layer).insert(number)
+    row -= pitch
+top.shapes(text_layer).insert(db.Text(f'cells by unit, {def_path}', db.Trans(die_box.left, die_box.bottom - round(45 * dbu))))
+
+# PICTURE
+view = lay.LayoutView()
+view.show_layout(layout, False)
+view.max_hier()
+view.clear_layers()
+view.set_config('background-color', '#ffffff')
+view.set_config('grid-visible', 'false')
+view.set_config('text-font', '0')
+view.set_config('default-font-size', '0')
+styles = [(grey_layer, GREY, 0, 0)]
+styles += [(unit_layers[index], colour, 0, 0) for index, (_, _, colour) in enumerate(UNITS) if colour is not None]
+styles += [(macro_layer, MACRO_OUTLINE, 1, 2), (text_layer, 0x000000, 0, 0)]
+for layer, colour, dither, width in styles:
+    properties = lay.LayerPropertiesNode()
+    properties.source_layer_index = layer
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = dither
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+
+# Rows are under two pixels high, so the picture is drawn with 2x2 samples per
+# pixel to keep them from breaking into lines.
+margin = 20
+picture = db.DBox(die_box.left / dbu - margin, die_box.bottom / dbu - 3 * margin,
+                  right / dbu + margin, die_box.top / dbu + margin)
+picture_width = 1000
+picture_height = round(picture_width * picture.height() / picture.width())
+view.zoom_box(picture)
+view.save_image_with_options(png_path, picture_width, picture_height, 0, 2, 0)
+print(f'wrote {png_path} ({picture_width} x {picture_height}, {os.path.getsize(png_path)} bytes)')
