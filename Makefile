@@ -25,7 +25,7 @@ place: $(BUILD)/placed.def
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
-INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(SCAN_STITCH)
+INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(SCAN_STITCH)
 INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
 INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
 
@@ -87,6 +87,8 @@ congestion: $(BUILD)/placed.def
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk
 include flow/handoff.mk
+include flow/pictures.mk
+include flow/analyses.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
@@ -99,18 +101,20 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FULL SIGN-OFF
-# Rebuilds the layout to GDS and the hand-off views, runs the sign-off command,
-# then the project's own checks. Every step runs, and the target fails if any did.
+# Rebuilds the layout to GDS through the ECO stage and the hand-off views, runs the
+# sign-off command, then the project's own checks and the analyses of its output.
+# Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/ssu
-OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan check-clock-tree
+OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
+    check-clock-tree check-handoff
+ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
 
 .PHONY: signoff
 
-signoff: gds handoff pins equiv
+signoff: gds handoff equiv
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory timing-summary || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ANALYSIS_STEPS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/ssu.v || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
 	echo "signoff: $$failed steps failed"; \

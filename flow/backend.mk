@@ -1,20 +1,23 @@
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final/ssu.def
 gds: $(BUILD)/final/ssu.gds
 
 # CONTENT STAMPS
 # Each stage starts from the database that the stage before it saved.
-INPUTS_cts = $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl
-INPUTS_route = $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl
-INPUTS_final = $(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
+INPUTS_cts = $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/spare_clocks.tcl
+INPUTS_route = $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing.tcl flow/band_count.tcl
+INPUTS_eco = $(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing.tcl
+INPUTS_final = $(BUILD)/eco.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD)/final/ssu.def flow/gds.py
 
 $(BUILD)/stamps/cts.hash: $(BUILD)/placed.def
 $(BUILD)/stamps/route.hash: $(BUILD)/cts.odb
-$(BUILD)/stamps/final.hash: $(BUILD)/route.odb
+$(BUILD)/stamps/eco.hash: $(BUILD)/route.odb
+$(BUILD)/stamps/final.hash: $(BUILD)/eco.odb
 $(BUILD)/stamps/gds.hash: $(BUILD)/final/ssu.def
 
 # CLOCK TREE, HOLD
@@ -24,6 +27,11 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts.hash
 # GLOBAL AND DETAILED ROUTE
 $(BUILD)/route.odb: $(BUILD)/stamps/route.hash
 	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+# ECO
+# Repairs what the extracted wires still show in any mode and corner, on the routed database.
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.hash
+	$(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 
 # FILL AND FINAL DATABASE
 $(BUILD)/final/ssu.def: $(BUILD)/stamps/final.hash

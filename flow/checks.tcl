@@ -15,6 +15,10 @@ proc check_constraints {report_file} {
     set channel [open $report_file w]
     puts -nonewline $channel $findings
     close $channel
+
+    # The spare flops' clock pins are tied, so they are the only unclocked pins allowed.
+    set findings [regsub -all -line {^  spare_\d+_\d+/CLK\n?} $findings ""]
+    set findings [regsub -all -line {^Warning: There are \d+ unclocked register/latch pins\.\n?(?=Warning|\Z)} $findings ""]
     if {[string trim $findings] ne ""} {
         puts $findings
         error "constraints: check_setup found gaps, see $report_file"

@@ -35,8 +35,16 @@ set all_scenes [lmap scene [get_scenes] { get_name $scene }]
 # the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
 set cts_max_skew 0.3
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $cts_max_skew
+# The tree is built without sg13g2_buf_4, whose rise is 20 to 35 ps slower than its fall
+# at the slow corner and narrows the high phase at every stage; the larger buffers and
+# the inverters are matched within a few ps.
+set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# A leaf takes one sink less than the fanout limit, so every leaf has room for a
+# spare flop now and for a register that a later change adds.
+clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_skew $cts_max_skew \
+    -buf_list $cts_cells
 report_cts -out_file $reports/cts.rpt
+source flow/spare_clocks.tcl
 
 # SETUP REPAIR
 # Port budgets follow the tree, so the constraints are read again before the repair.

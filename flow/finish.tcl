@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set from_db $::env(SSU_BUILD)/route.odb
+set from_db $::env(SSU_BUILD)/eco.odb
 source flow/load.tcl
 set reports $build_dir/reports
 set final_dir $build_dir/final
@@ -24,7 +24,9 @@ write_def $final_dir/ssu.def
 write_verilog -remove_cells $fill_cells $final_dir/ssu.v
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final_extracted.spef
+read_spef $build_dir/final_extracted.spef
 report_wns > $reports/final_wns.rpt
 report_tns > $reports/final_tns.rpt
 report_worst_slack -max > $reports/final_worst_setup.rpt

@@ -68,9 +68,9 @@ foreach column {west east} {
     set gap_y1 [expr {$core_y0 + $upper_bank_offset}]
     create_blockage -region [list $x0 $gap_y0 $x1 $gap_y1]
     if {$column eq "west"} {
-        create_blockage -region [list $core_x0 $core_y0 [expr {$x0 - $macro_halo}] $column_top] -max_density 30
+        create_blockage -region [list $core_x0 $core_y0 [expr {$x0 - $macro_halo}] $column_top] -max_density $side_channel_density
     } else {
-        create_blockage -region [list [expr {$x1 + $macro_halo}] $core_y0 $core_x1 $column_top] -max_density 30
+        create_blockage -region [list [expr {$x1 + $macro_halo}] $core_y0 $core_x1 $column_top] -max_density $side_channel_density
     }
 }
 
@@ -83,5 +83,13 @@ foreach {x0 x1} [list $centre_x0 [expr {$centre_x0 + $centre_edge_width}] \
         [expr {$centre_x1 - $centre_edge_width}] $centre_x1] {
     create_blockage -region [list $x0 $core_y0 $x1 [expr {$column_top + $centre_edge_width}]] -soft
 }
+# The engines' results turn round the top of the east column on their way to the
+# packer, and global routing found the upright tracks at that corner full. A partial
+# blockage halves the cells there, so their pins leave the tracks to the turning wires.
+set corner_x0 [expr {$centre_x1 - $corner_reach}]
+set corner_x1 [expr {$column_x(east) + $corner_overhang}]
+create_blockage -region [list $corner_x0 [expr {$column_top - $corner_reach}] \
+    $corner_x1 [expr {$column_top + $corner_rise}]] -max_density $corner_density
+
 puts [format "macros: columns at x %.2f and %.2f, top at y %.2f, centre column %.2f um wide" \
     $column_x(west) $column_x(east) $column_top [expr {$column_x(east) - $column_x(west) - $macro_width}]]

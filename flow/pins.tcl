@@ -16,6 +16,7 @@ proc ports_matching {pattern} {
 # CLOCKS
 # At the middle of the north edge, clk_hr next to clk_lr, near the clock mux and both scan muxes.
 set clock_x [expr {$die_x1 / 2.0 - 1.5 * $clock_pin_pitch}]
+set clock_span [list [expr {$clock_x - $clock_pin_pitch}] [expr {$clock_x + 4 * $clock_pin_pitch}]]
 foreach clock {clk_bx clk_hr clk_lr clk_scan} {
     place_pin -pin_name $clock -layer Metal4 -location [list $clock_x $die_y1] -force_to_die_boundary
     set clock_x [expr {$clock_x + $clock_pin_pitch}]
@@ -39,7 +40,9 @@ set_io_pin_constraint -pin_names $west_ports -region left:$side_pins_y0-$side_pi
 set_io_pin_constraint -pin_names $east_ports -region right:$side_pins_y0-$side_pins_y1
 set_io_pin_constraint -pin_names $north_ports -region top:*
 
-place_pins -hor_layers $west_layers -ver_layers $north_layers -exclude bottom:* -corner_avoidance 20.0
+# No other pin may stand between the clock pins.
+place_pins -hor_layers $west_layers -ver_layers $north_layers -exclude bottom:* \
+    -exclude top:[join $clock_span -] -corner_avoidance 20.0
 
 # PIN CHECK
 set unplaced [lmap bterm [$block getBTerms] {

@@ -244,6 +244,8 @@ foreach region [list $intake_region {*}$bank_regions] {
 }
 odb::dbBlockage_destroy $intake_keepout
 
+source flow/spares.tcl
+
 # CHECKS
 check_supplies
 estimate_parasitics -placement

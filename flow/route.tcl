@@ -17,44 +17,15 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)\s*$
     error "route: no congestion table in the global route's output"
 }
 
+# HIT-BUS BAND
+source flow/band_count.tcl
+count_band_crossings $reports/route_band.rpt
+
 # MODES AND CORNERS
-set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
-foreach lib $fast_libs {
-    read_liberty $lib
-}
-foreach mode {hr lr shift} {
-    set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-    read_constraints constraints/ssu_$mode.sdc
-}
-set_mode $timing_mode
+source flow/timing.tcl
+load_scenes
 
 # TIMING AT GLOBAL ROUTE
-proc worst_slack {scene side} {
-    with_output_to_variable text {
-        report_checks -path_delay $side -scenes $scene -group_path_count 1 -format slack_only -digits 3
-    }
-    set slacks [regexp -all -inline -- {-?\d+\.\d+} $text]
-    if {![llength $slacks]} {
-        error "no $side paths in scene $scene"
-    }
-    tcl::mathfunc::min {*}$slacks
-}
-
-proc negative_sum {scene side} {
-    with_output_to_variable text {
-        report_checks -path_delay $side -scenes $scene -group_path_count 100000 -format end -slack_max 0 -digits 4
-    }
-    set total 0.0
-    foreach {line slack} [regexp -all -inline -line {\s(-\d+\.\d+) \(VIOLATED\)} $text] {
-        set total [expr {$total + $slack}]
-    }
-    return $total
-}
-
 estimate_parasitics -global_routing
 set setup_wns [worst_slack hr_slow max]
 set setup_tns [negative_sum hr_slow max]

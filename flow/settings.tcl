@@ -41,6 +41,11 @@ set bank_channel 70.0               ;# between the two macros of a bank
 set bank_gap 20.0                   ;# between the backs of two banks
 set macro_halo 5.0
 set centre_edge_width 30.0          ;# soft keep-out along each edge of the centre column
+set side_channel_density 30        ;# percent of the side channels that placement may fill
+set corner_density 50               ;# the same at the top corner of the east column
+set corner_reach 100.0              ;# partial blockage west of and below the east column's top corner
+set corner_rise 130.0               ;# and above it
+set corner_overhang 20.0            ;# and over the column
 set tie_group 8                ;# tied macro pins that share one tie cell
 
 # PINS
@@ -63,6 +68,11 @@ set macro_stripe_offset 5.0
 # PLACEMENT
 set place_density 0.50
 set hit_stage_width 40.0            ;# hit bus register columns at the west and east edges
+set spare_pitch 200.0               ;# grid of the spare cell groups
+set spare_group_size 20.0           ;# room that a group takes around its grid point
+
+# CLOCK TREE
+set max_clock_fanout 8              ;# the library's fanout limit binds the tree's nets too
 
 # REPAIR
 set setup_margin 0.0

@@ -27,6 +27,7 @@ CHAIN_TREES = {"bx": [0, 1], "core": [2, 3, 4, 5, 6, 7]}
 TREE_ROOTS = {"bx": r"^u_scan_mux_bx[./]", "core": r"^u_scan_mux_core[./]"}
 CHAIN_BALANCE = 2.0
 SYNC_FIRST_STAGE = r"(^|[./])u_[^./]*sync[^./]*[./]stage1_q"
+SPARE = r"^spare_"                  # spare cells for a metal-only change stay off the chains
 
 EDGE_GROUPS = {
     "west": r"^(stub_in|stub_bc0|hit_in)",
@@ -535,10 +536,9 @@ def main():
     def check_keepouts():
         halo = round(float(setting(settings, "macro_halo")) * DBU)
         with open(args.macro_script) as stream:
-            densities = re.findall(r"-max_density\s+(\d+(?:\.\d+)?)", stream.read())
-        if len(set(densities)) != 1:
-            raise ValueError(f"{args.macro_script}: no single side-channel density")
-        density = float(densities[0])
+            if "-max_density $side_channel_density" not in stream.read():
+                raise ValueError(f"{args.macro_script}: the side channels' blockages do not take side_channel_density")
+        density = float(setting(settings, "side_channel_density"))
         site_width = sites[setting(settings, "site")][0]
         problems = []
         parts = []
@@ -707,7 +707,10 @@ def main():
         return verdict(ok), "; ".join(result) or "no supply pin", f"VDD and VSS on {SUPPLY_LAYER} only"
 
     # SCAN
-    flops = {c["plain"]: c for c in placed.components.values() if is_scan(c["master"])}
+    flops = {c["plain"]: c for c in placed.components.values()
+             if is_scan(c["master"]) and not re.search(SPARE, c["plain"])}
+    spare_flops = [c["plain"] for c in placed.components.values()
+                   if is_scan(c["master"]) and re.search(SPARE, c["plain"])]
     membership = defaultdict(list)
     for chain, members in chains.items():
         for name in members:
@@ -790,7 +793,8 @@ def main():
         twice = [name for name, ids in membership.items() if len(ids) > 1]
         strangers = [name for name in membership if name not in flops]
         ok = not missing and not twice and not strangers
-        measured = (f"{len(flops)} scan flops in the DEF, {sum(len(m) for m in chains.values())} chain entries; "
+        measured = (f"{len(flops)} scan flops in the DEF and {len(spare_flops)} spare ones, "
+                    f"{sum(len(m) for m in chains.values())} chain entries; "
                     f"in no chain {len(missing)}, in more than one {len(twice)}, chain entries that are no scan flop "
                     f"{len(strangers)}")
         for label, names in (("in no chain", missing), ("twice", twice), ("no scan flop", strangers)):
@@ -799,7 +803,8 @@ def main():
         return verdict(ok), measured, "every scan flop in exactly one chain"
 
     def check_scan_master():
-        of_master = [c["plain"] for c in placed.components.values() if c["master"].name == SCAN_FLOP]
+        of_master = [c["plain"] for c in placed.components.values()
+                     if c["master"].name == SCAN_FLOP and not re.search(SPARE, c["plain"])]
         missing = [name for name in of_master if name not in membership]
         others = defaultdict(int)
         for name, flop in flops.items():
@@ -809,7 +814,7 @@ def main():
                     f"other scan masters: {', '.join(f'{n} {c}' for n, c in others.items()) or 'none'}")
         if missing:
             measured += f"; in no chain: {listing(missing, 3)}"
-        return verdict(not missing and of_master), measured, f"every {SCAN_FLOP} in a chain"
+        return verdict(not missing and of_master), measured, f"every {SCAN_FLOP} in a chain, spares apart"
 
     def check_unscanned():
         pattern = setting(settings, "unscanned_flops")
