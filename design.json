@@ -39,7 +39,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=bx_reset",
       "+test=rate_switch",
       "+test=backpressure",

@@ -96,7 +96,7 @@ now stands. The last column names the covering test or run, not its result, and
        four engines before tree and repair, and 0.50 mm2 for six. Side channels of 40 um were
        too narrow for two banks of write wires.
      - serious
-     - The centre column runs the full core height (about 0.63 mm2), intake and packer sit over
+     - The centre column runs the full core height (about 0.51 mm2 at 416.5 um), intake and packer sit over
        the macro columns, and side channels are 60 um.
      - check-floorplan (cell area per region after global placement), global-route overflow
        in runs/
@@ -104,8 +104,8 @@ now stands. The last column names the covering test or run, not its result, and
      - The locked size of 64,000 cells, with the tolerance of sign-off's size check, would pass
        a netlist of 96,000 cells.
      - minor
-     - No change. 32,000 is an estimate, and the locked figure is a ceiling against a runaway
-       netlist. ``NUM_ENGINES`` steers the count.
+     - The planned size is corrected to about 28,000 cells as placed with four engines, and the
+       locked ceiling to twice that, 56,000, a limit against a runaway netlist.
      - first synthesis cell count in runs/
    * - B3
      - Skew, insertion delay and the latency match between modes are not in the limits.
@@ -158,3 +158,43 @@ The reviewers found sound the port widths, windows across the bank 3 to bank 0
 wrap, the output rate at K of 2 or less, the latency count (now 13 edges against
 16), the SRAM read path, the crossbar path, the port budgets and the pin counts.
 test=directed, test=random (seeds 1 and 2) and test=latency cover these.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check leaves three mutants alive. For each, we looked for a
+legal input that carries the change to a port or a register, and wrote a test
+that reaches it where one exists. The design is not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - mutant
+     - why no port or register sees it
+     - test that comes nearest
+   * - 21
+     - The valid bit of kept entry 1 is stuck at 1 in ``order[j] >= order[i]`` of engine 3.
+       An accepted stub always weighs 1 or more, since its bend distance is at most the bend
+       width (7 or less) and w(7) = 1, and an unused entry is all zero. The forced bit makes an
+       empty entry {valid, weight 0, key 1111}, which still ranks below every accepted stub and
+       level with every empty one, so no input changes a port or a register. A proof by
+       property directed reachability of the engine against the mutated copy, from a zero
+       start, found them equal; that proof script is not kept in the repository.
+     - test=directed, a weight-1 stub at the last source key merged against a list of one stub
+       and against an empty list, at K = 1 to 4
+   * - 97
+     - Engine 1's clock gate is held open. An idle engine that keeps its clock only reloads
+       registers with words marked invalid, and a new region clears its list at its first
+       merge, so only power changes. The bench may not look inside the design, so the gate
+       rule is checked by an own check with a monitor bound into ``ssu``.
+     - check-gates, which fails on a copy of the RTL with engine 1's gate held open
+   * - 101
+     - ``u_pkt_rx.hold_q`` loses its reset. It only forces ``frm_valid`` low, which the output
+       valid register already does in reset, and keeps a hold going while the reset hold
+       counter is non-zero. The first core edge after release loads it with 0, since
+       ``pkt_ready`` is low in reset and no write can be taken, and that edge comes two edges
+       before the core reset synchronizer releases, so no port or other register sees the
+       stale value.
+     - test=resets, from a random start state, with a rate write offered in the first cycle
+       after release

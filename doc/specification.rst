@@ -57,8 +57,21 @@ wrappers                    ``ssu_clk_gate``, ``ssu_clk_scan_mux``, ``ssu_sync``
                             ``ssu_reset_sync``, ``ssu_sram_2p``
 ================== ======== ==========================================================
 
-``NUM_ENGINES`` sets the number of engines (3 to 6). It was set at the first
-synthesis, as recorded in runs/.
+``NUM_ENGINES`` sets the number of engines (3 to 6). Its default in ``ssu`` is
+the only setting, so synthesis, the testbench, the mutants and equivalence see
+the same design.
+
+Sizing
+------
+
+We build four engines. The dispatch never waits for an engine at four or more,
+since an engine's turn comes round exactly when it is freed, so ``engine_free``
+is always true and a fifth engine would change nothing at the ports. The first
+synthesis (run r01) counted 2,628 cells an engine and 25,111 cells by unit, and
+the placed block of that run had 27,775 instances. The planned size is
+therefore about 28,000 cells as placed, against the requirements' 32,000, which
+assumed an engine of about 4,300 cells. The spare cells below are counted apart
+from these figures.
 
 Intake and map
 --------------
@@ -161,9 +174,10 @@ predicted bend, bend width, K, tag) from dispatch on. Each word passes:
   region merges against an empty list.
 
 After the fourth window cycle's word, the list (with K and the tag) enters the
-result queue. The engine's clock gate opens one cycle ahead of dispatch and
-closes when its last word has been merged. In ``test_mode`` every engine gate
-is open.
+result queue. The engine's clock gate is open while a request waits in the
+request queue with that engine next in turn, and from dispatch until its last
+word has been merged, so it passes the dispatch edge E and the edges E+1 to E+9.
+In every other cycle it is closed. In ``test_mode`` every engine gate is open.
 
 Packer
 ------
@@ -241,8 +255,13 @@ sum                              1,226,072
 core at 52%                      2,357,831
 ================================ ==============
 
-At 1.6:1 this gives a core of 1,942.6 x 1,217.2 um after rounding to whole
-sites (0.48 um) and rows (3.78 um), inside a 10 um margin.
+At 1.6:1 this gives a core of 1,942.56 x 1,217.16 um after rounding to whole
+sites (4,047 of 0.48 um) and rows (322 of 3.78 um), which is 51.86% starting
+utilization at 1.596:1. The outline is fixed at these numbers in the flow's
+settings, so that the chip top can plan against it, and is not recomputed from
+later syntheses. The margins are 10.08 um at the west and east edges and
+7.56 um at the north and south edges, for a die of 1,962.72 x 1,232.28 um
+(2,418,619 um2, against the limit of 2,430,000 um2).
 
 The macros stand in two columns of four, flush with the south core edge. Each
 column has a 60 um side channel on its outer side. In a bank the lower macro is
@@ -265,6 +284,36 @@ edge (Metal3, Metal5), ``hit_out`` and ``frm_*`` on the north half of the east
 edge, and the packet port, clocks, resets, test and scan pins on the north edge
 (Metal2, Metal4), with ``clk_hr`` next to ``clk_lr`` at the centre. The south
 edge has no pins.
+
+Spare cells
+-----------
+
+For a metal-only change, groups of spare cells stand at the points of a 200 um
+grid over the standard-cell area, after global placement. Points whose group
+would reach a macro, its 5 um halo or a hard blockage are left out, which
+leaves 22 groups: four in the centre column and 18 in the north band. A group
+holds 13 cells and the tie cells that hold their inputs low:
+
+================== ===== ===========================================
+cell               count use
+================== ===== ===========================================
+sg13g2_nand2_2     2     logic
+sg13g2_nor2_2      2     logic
+sg13g2_inv_4       2     logic, inversion of a net
+sg13g2_buf_4       1     buffering
+sg13g2_mux2_1      1     selection
+sg13g2_a21oi_1     1     logic
+sg13g2_o21ai_1     1     logic
+sg13g2_xor2_1      1     comparison, parity
+sg13g2_sdfrbpq_1   2     register, with scan and reset pins
+sg13g2_tielo       4     one for every 8 tied inputs
+================== ===== ===========================================
+
+That is 374 cells in all (``spare_*``), of which 44 are flops. Every input is
+tied low, the flops' clock pins included, so no clock tree reaches them, and
+the outputs are open. The cells and their tie nets are closed to repair, and
+they are left off the scan chains. A change connects a spare by new wires and
+takes its input off the tie net.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, TopMetal1
 stripes over the whole block and Metal5 stripes over the macros that cross their

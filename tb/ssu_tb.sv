@@ -7,9 +7,9 @@ module ssu_tb;
   logic         clk_hr = 1'b0;
   logic         clk_lr = 1'b0;
   logic         clk_scan = 1'b0;
-  logic         rst_bx_n = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         rst_bx_n = 1'b1;
+  logic         rst_core_n = 1'b1;
+  logic         test_mode = 1'b1;
   logic         scan_en = 1'b0;
   logic [7:0]   scan_in = 8'h00;
   wire  [7:0]   scan_out;
@@ -1058,13 +1058,19 @@ module ssu_tb;
   endtask
 
   // STARTUP
-  // Both resets are low from time 0; the core reset is released here and the
-  // crossing reset by the plan.
+  // Both resets are asserted in test_mode, where the synchronizers pass the
+  // pins straight through, so that every asynchronous reset sees an edge. In
+  // simulation a reset acts only at its edge, and from a random start state a
+  // synchronizer output that starts low would leave the registers behind it
+  // as they were. The core reset is released here and the crossing reset by
+  // the plan.
+  localparam longint RESET_EDGE_PS = 100;
+  localparam longint TEST_MODE_END_PS = 200;
   longint first_release_ps;
 
   task automatic startup();
     first_release_ps = first_lr_ps + 9 * period_lr_ps + random_range(100, 5000);
-    pulse_core_reset(first_release_ps - now_ps(), 0);
+    pulse_core_reset(first_release_ps - RESET_EDGE_PS, RESET_EDGE_PS);
     while (now_ps() < first_release_ps) next_cycle();
     cycles(12);
     core_resets = 0;
@@ -1084,9 +1090,13 @@ module ssu_tb;
     first_bx_release_ps = release_ps_value;
   endfunction
 
-  initial begin : first_crossing_release
+  initial begin : power_up
     wait (setup_done);
-    #(ps(first_bx_release_ps));
+    #(ps(RESET_EDGE_PS));
+    rst_bx_n = 1'b0;
+    #(ps(TEST_MODE_END_PS - RESET_EDGE_PS));
+    test_mode = 1'b0;
+    #(ps(first_bx_release_ps - TEST_MODE_END_PS));
     rst_bx_n = 1'b1;
   end
 
@@ -1161,6 +1171,7 @@ module ssu_tb;
   localparam int E_BANK = 5;       // offset 0, half-width 255
   localparam int E_SWAP = 7;       // rewritten between two requests
   localparam int E_RANK = 8;       // half-width 255, predicted bend 1
+  localparam int E_LAST = 9;       // offset 0, half-width 60, bend width 7
 
   longint directed_base;
 
@@ -1218,6 +1229,10 @@ module ssu_tb;
                              make_stub(2042, 0), make_stub(7, 2));
     planted[p + 23] = lanes8(make_stub(8, 1), make_stub(2043, 1), make_stub(9, 0), make_stub(2044, 0),
                              make_stub(10, 1), make_stub(2045, 2), make_stub(11, 1));
+    // weight 1 at the last source key (N+1, bank b+1, slot 3) against a list of one
+    planted[p + 24] = lanes8(make_stub(1010, 0), make_stub(1500, 0));
+    planted[p + 25] = lanes8(make_stub(1400, 0), make_stub(1401, -7), make_stub(1402, 7), make_stub(1100, 7),
+                             make_stub(900, 7));
   endfunction
 
   task automatic run_directed();
@@ -1237,6 +1252,7 @@ module ssu_tb;
     push_write(E_SWAP, make_cone(0, 50, 0, 7));
     for (int entry = 8; entry < CONE_ENTRIES; entry++) push_write(entry, random_cone());
     push_write(E_RANK, make_cone(0, 255, 1, 7));
+    push_write(E_LAST, make_cone(0, 60, 0, 7));
     // addresses 33 to 63 would turn on lr and K = 4 if taken as control
     for (int address = 33; address < 64; address++) push_write(address, (address % 2) ? 24'hFFFFFF : 24'h000004);
     push_packet({2'b10, 6'd32, 24'h000007});
@@ -1282,6 +1298,9 @@ module ssu_tb;
     push_request_at(p + 22, 0, E_RANK);
     push_request_at(p + 22, 2047, E_ONE);
     push_request_at(p + 21, 1024, E_RANK);
+    // lowest weight and last source key
+    push_request_at(p + 24, 1050, E_LAST);
+    push_request_at(p + 24, 1090, E_LAST);
     // a stub in several windows
     push_request_at(p + 2, 1100, E_ONE);
     push_request_at(p + 2, 1000, E_ONE);
@@ -1306,6 +1325,7 @@ module ssu_tb;
       push_request_at(p + 18, 1792, E_BANK);
       push_request_at(p + 20, 1024, E_RANK);
       push_request_at(p + 22, 0, E_BANK);
+      push_request_at(p + 24, 1050, E_LAST);
     end
     push_control(3, 1'b0);
     for (int k = 1; k <= 4; k++) begin
@@ -1386,6 +1406,10 @@ module ssu_tb;
 
   task automatic run_resets();
     stub_valid_percent = 60;
+    // rate writes wait through the power-up reset, so the first is offered in
+    // the first cycle after it and its hold follows at once
+    push_control(random_range(1, 4), 1'b1);
+    push_control(random_range(1, 4), 1'b0);
     startup();
     configure_random_cones();
     until_idle();
