@@ -92,6 +92,7 @@ include flow/analyses.mk
 include tools/equiv.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
+include tests/gates/gates.mk
 
 # SIGN-OFF GROUPS
 # Every run of the sign-off command gets its own folder, since a run empties it.
@@ -106,7 +107,7 @@ function:
 # Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/ssu
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
-    check-clock-tree check-handoff
+    check-clock-tree check-handoff check-gates
 ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
 
 .PHONY: signoff
@@ -123,7 +124,7 @@ signoff: gds handoff equiv
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
-CI_STEPS := function place early equiv check-floorplan check-scan check-sram-inputs
+CI_STEPS := function check-gates place early equiv check-floorplan check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \

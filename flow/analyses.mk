@@ -12,9 +12,11 @@ ANALYSES_LABEL ?=
 ir-maps:
 	$(PYTHON_EXE) -B flow/ir_map.py $(SIGNOFF_OUT) $(ANALYSES) "$(ANALYSES_LABEL)"
 
+# The engines' closed-gate shares come from the gate check (make check-gates), since
+# the sign-off's bench cannot see the gates.
 power-summary:
 	python3 -B flow/power_summary.py $(SIGNOFF_OUT) $(BUILD)/final/ssu.v $(BUILD)/final/ssu.def \
-	    $(ANALYSES)/power_summary.txt "$(ANALYSES_LABEL)"
+	    $(BUILD)/analyses/gate_shares.txt $(ANALYSES)/power_summary.txt "$(ANALYSES_LABEL)"
 
 scan-figures:
 	python3 -B flow/scan_figures.py $(BUILD)/final/ssu.v $(BUILD)/scan_chains.txt \

@@ -45,14 +45,13 @@ run_case() {
 # A sign-off folder of links, whose named files can then be replaced one by one.
 linked_copy() {
   local target=$1
-  mkdir -p "$target/ir" "$target/layout" "$target/power" "$target/bench"
+  mkdir -p "$target/ir" "$target/layout" "$target/power"
   ln -sf "$signoff_out/report.json" "$target/report.json"
   ln -sf "$signoff_out/layout/final.def" "$target/layout/final.def"
   ln -sf "$signoff_out/power/instances.tsv" "$target/power/instances.tsv"
   for file in "$signoff_out"/ir/*.log "$signoff_out"/ir/*.tcl "$signoff_out"/ir/*.voltage.csv; do
     ln -sf "$file" "$target/ir/$(basename "$file")"
   done
-  grep -v "gate closed" "$signoff_out/bench/run.test=workload.log" >"$target/bench/run.test=workload.log"
 }
 
 # IR MAPS
@@ -71,29 +70,40 @@ sed -E 's/"text": "([0-9.]+) % \(at most/"text": "1\1 % (at most/g' "$signoff_ou
 run_case ir_report "the report gives" "$python_exe" "$root/flow/ir_map.py" "$work/ir_report" "$work/ir_report/out"
 
 # POWER SUMMARY
+# The closed-gate shares are read from a file of the gate check's lines.
 power() {
-  python3 "$root/flow/power_summary.py" "$1" "$build/final/ssu.v" "$2" "$1/out/power_summary.txt"
+  python3 "$root/flow/power_summary.py" "$1" "$build/final/ssu.v" "$2" "$3" "$1/out/power_summary.txt"
 }
 
+share_lines() {
+  for engine in 0 1 2 3; do
+    echo "workload: engine $engine gate closed 50.0% of 2235 core cycles"
+  done
+}
+
+linked_copy "$work/power_missing"
+run_case power_missing "missing input" power "$work/power_missing" "$build/final/ssu.def" "$work/power_missing/gate_shares.txt"
+
 linked_copy "$work/power_none"
-run_case power_none "no 'workload: engine N gate closed' line" power "$work/power_none" "$build/final/ssu.def"
+printf '\n\n' >"$work/power_none/gate_shares.txt"
+run_case power_none "no 'workload: engine N gate closed' line" power "$work/power_none" "$build/final/ssu.def" "$work/power_none/gate_shares.txt"
 
 linked_copy "$work/power_line"
-echo "workload: engine 2 gate closed about half of 4000 core cycles" >>"$work/power_line/bench/run.test=workload.log"
-run_case power_line "line not understood" power "$work/power_line" "$build/final/ssu.def"
+share_lines >"$work/power_line/gate_shares.txt"
+echo "workload: engine 2 gate closed about half of 4000 core cycles" >>"$work/power_line/gate_shares.txt"
+run_case power_line "line not understood" power "$work/power_line" "$build/final/ssu.def" "$work/power_line/gate_shares.txt"
 
 linked_copy "$work/power_engines"
-echo "workload: engine 0 gate closed 61.5% of 2235 core cycles" >>"$work/power_engines/bench/run.test=workload.log"
-run_case power_engines "the bench log gives engines" power "$work/power_engines" "$build/final/ssu.def"
+echo "workload: engine 0 gate closed 61.5% of 2235 core cycles" >"$work/power_engines/gate_shares.txt"
+run_case power_engines "gives engines" power "$work/power_engines" "$build/final/ssu.def" "$work/power_engines/gate_shares.txt"
 
 linked_copy "$work/power_layout"
-run_case power_layout "was run on another layout" power "$work/power_layout" "$build/final/ssu.v"
+share_lines >"$work/power_layout/gate_shares.txt"
+run_case power_layout "was run on another layout" power "$work/power_layout" "$build/final/ssu.v" "$work/power_layout/gate_shares.txt"
 
 linked_copy "$work/power_good"
-for engine in 0 1 2 3; do
-  echo "workload: engine $engine gate closed 50.0% of 2235 core cycles" >>"$work/power_good/bench/run.test=workload.log"
-done
-run_case power_good "" power "$work/power_good" "$build/final/ssu.def"
+share_lines >"$work/power_good/gate_shares.txt"
+run_case power_good "" power "$work/power_good" "$build/final/ssu.def" "$work/power_good/gate_shares.txt"
 
 # SCAN FIGURES
 # The first run has no chain file, and leaves the order traced from the netlist,

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power on the workload by unit, from the sign-off's power results, with the engines' gate-closed shares.
 
-Usage: power_summary.py SIGNOFF_OUT NETLIST DEF OUT_FILE [LABEL]
+Usage: power_summary.py SIGNOFF_OUT NETLIST DEF GATE_SHARES OUT_FILE [LABEL]
 """
 import collections
 import csv
@@ -15,8 +15,7 @@ import analysis
 from analysis import unit_of
 from netlist import NetlistError, connectivity, pin_directions, read_netlist
 
-BENCH_LOG = os.path.join("bench", "run.test=workload.log")
-GATE_LINE = re.compile(r"workload: engine (\d+) gate closed ([\d.]+)% of (\d+) core cycles\s*$")
+GATE_LINE = re.compile(r"workload: engine (\d+) gate closed ([\d.]+)% of (\d+) core cycles")
 
 
 def fail(message):
@@ -46,9 +45,9 @@ def read_instances(path):
 def read_gates(path):
     gates = {}
     for number, line in enumerate(open(need(path)), 1):
-        if "gate closed" not in line:
+        if not line.strip():
             continue
-        found = GATE_LINE.search(line)
+        found = GATE_LINE.fullmatch(line.strip())
         if not found:
             fail(f"{path}:{number}: line not understood: {line.strip()}")
         engine = int(found.group(1))
@@ -59,10 +58,10 @@ def read_gates(path):
 
 
 def main():
-    if len(sys.argv) not in (5, 6):
-        fail("usage: power_summary.py SIGNOFF_OUT NETLIST DEF OUT_FILE [LABEL]")
-    signoff_out, netlist_path, def_path, out_path = sys.argv[1:5]
-    label = sys.argv[5] if len(sys.argv) == 6 else ""
+    if len(sys.argv) not in (6, 7):
+        fail("usage: power_summary.py SIGNOFF_OUT NETLIST DEF GATE_SHARES OUT_FILE [LABEL]")
+    signoff_out, netlist_path, def_path, shares_path, out_path = sys.argv[1:6]
+    label = sys.argv[6] if len(sys.argv) == 7 else ""
 
     # SIGN-OFF REPORT
     report = json.load(open(need(os.path.join(signoff_out, "report.json"))))
@@ -181,13 +180,14 @@ def main():
     # ENGINE CLOCK GATES
     engine_units = [re.fullmatch(r"g_engine\[(\d+)\]\.u_engine", unit) for unit in by_unit]
     engines = sorted(int(found.group(1)) for found in engine_units if found)
-    lines += ["", f"{'engine':6} {'mW':>8} {'gate closed':>12} {'core cycles':>12}"]
+    lines += ["", f"Engines, with the closed-gate shares of the RTL workload run in {shares_path}",
+              f"{'engine':6} {'mW':>8} {'gate closed':>12} {'core cycles':>12}"]
     print("\n".join(lines))
-    gates = read_gates(os.path.join(signoff_out, BENCH_LOG))
+    gates = read_gates(shares_path)
     if not gates:
-        fail(f"no 'workload: engine N gate closed' line in {os.path.join(signoff_out, BENCH_LOG)}")
+        fail(f"no 'workload: engine N gate closed' line in {shares_path}")
     if sorted(gates) != engines:
-        fail(f"the bench log gives engines {sorted(gates)}, the netlist has engines {engines}")
+        fail(f"{shares_path} gives engines {sorted(gates)}, the netlist has engines {engines}")
     engine_lines = [f"{engine:6d} {by_unit[f'g_engine[{engine}].u_engine']:8.3f} {gates[engine][0]:11.1f}% "
                     f"{gates[engine][1]:12d}" for engine in engines]
     print("\n".join(engine_lines))

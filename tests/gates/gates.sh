@@ -1,0 +1,135 @@
+#!/bin/bash
+# Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE]]]
+# The closed-gate shares of the workload run are written to SHARES_FILE only when every run passes.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${1:-$root/rtl}
+work=${2:-$root/build/checks/gates}
+shares=${3:-$work/gate_shares.txt}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+jobs=4
+
+fail() {
+  echo "gates: FAIL, $1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+rm -f "$shares"
+[ -s "$rtl/ssu.sv" ] || fail "missing RTL $rtl/ssu.sv"
+rtl=$(cd "$rtl" && pwd)
+mkdir -p "$work"
+rm -f "$work"/files.f "$work"/ssu_gate_bind.sv "$work"/run_*.log "$work"/run_*.status
+
+# BIND
+engines=$(sed -nE 's/^ *parameter int NUM_ENGINES = ([0-9]+).*/\1/p' "$rtl/ssu.sv")
+[ -n "$engines" ] || fail "no NUM_ENGINES default in $rtl/ssu.sv"
+enables=$(for ((e = engines - 1; e >= 0; e--)); do printf 'g_engine[%d].u_clk_gate.enable' "$e"; [ "$e" -gt 0 ] && printf ', '; done)
+cat >"$work/ssu_gate_bind.sv" <<BIND
+bind ssu ssu_gate_monitor #(.ENGINES(NUM_ENGINES)) u_gate_monitor (
+  .clk       (clk_core),
+  .rst_n     (rst_core_sync_n),
+  .test_mode (test_mode),
+  .push      (req_valid),
+  .pop       (queue_pop),
+  .enable    ({$enables})
+);
+BIND
+
+# FILE LIST
+# The design's files taken from RTL_DIR, then the bench, the monitor and the bind
+listed() {
+  python3 -c 'import json, sys
+entry = json.load(open(sys.argv[1]))
+for key in sys.argv[2:]:
+    entry = entry[key]
+print("\n".join(entry))' "$root/design.json" "$@"
+}
+
+design_files=$(listed files) || fail "no design files in design.json"
+bench_files=$(listed bench files) || fail "no bench files in design.json"
+sources=()
+for file in $design_files; do
+  [ -s "$rtl/$(basename "$file")" ] || fail "missing RTL file $rtl/$(basename "$file")"
+  sources+=("$rtl/$(basename "$file")")
+done
+for file in $bench_files; do
+  sources+=("$root/$file")
+done
+printf '%s\n' -DFUNCTIONAL \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  "${sources[@]}" \
+  "$root/tests/gates/ssu_gate_monitor.sv" \
+  "$work/ssu_gate_bind.sv" >"$work/files.f"
+
+# SIMULATIONS
+# Every run of the bench, as design.json lists them
+mapfile -t runs < <(listed bench plusargs)
+[ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
+for index in "${!runs[@]}"; do
+  (
+    status=0
+    # shellcheck disable=SC2086
+    "$root/tools/sim_rtl.sh" "$work/files.f" ssu_tb "$work/run_$index.log" ${runs[$index]} || status=$?
+    echo "$status" >"$work/run_$index.status"
+  ) &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+done
+wait
+
+# RESULTS
+# A run passes with a clean simulator exit, the bench's pass, the monitor's pass and
+# a share line for every engine.
+passed=0
+failed=0
+for index in "${!runs[@]}"; do
+  log=$work/run_$index.log
+  test_name=$(echo "${runs[$index]}" | sed -nE 's/.*\+test=([^ ]+).*/\1/p')
+  exit_status=$(cat "$work/run_$index.status" 2>/dev/null || echo none)
+  results=$(grep -cE '^GATES (PASS|FAIL)$' "$log")
+  lines=$(grep -cE "^$test_name: engine [0-9]+ gate closed [0-9.]+% of [0-9]+ core cycles$" "$log")
+  problem=""
+  if [ "$exit_status" != 0 ]; then
+    problem="simulator exit $exit_status"
+  elif ! grep -q '^BENCH PASS$' "$log"; then
+    problem="no BENCH PASS"
+  elif [ "$results" -ne 1 ] || ! grep -q '^GATES PASS$' "$log"; then
+    problem="no GATES PASS"
+  elif [ "$lines" -ne "$engines" ]; then
+    problem="$lines share lines for $engines engines"
+  fi
+  summary=$(grep -E '^gate check: [0-9]+ core cycles' "$log" | sed 's/^gate check: //')
+  if [ -z "$problem" ]; then
+    echo "gates: ${runs[$index]}: PASS, $summary"
+    passed=$((passed + 1))
+  else
+    echo "gates: ${runs[$index]}: FAIL, $problem${summary:+, $summary} (log $log)"
+    grep -E 'gate check: engine|BENCH FAIL' "$log" | head -2 | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+done
+
+# SHARES
+workload=""
+for index in "${!runs[@]}"; do
+  case " ${runs[$index]} " in
+    *" +test=workload "*) workload=$work/run_$index.log ;;
+  esac
+done
+share_lines=$(grep -E '^workload: engine [0-9]+ gate closed' "${workload:-/dev/null}")
+[ -n "$share_lines" ] && echo "$share_lines"
+if [ -z "$workload" ] || [ "$(echo "$share_lines" | grep -c .)" -ne "$engines" ]; then
+  echo "gates: FAIL, no workload run with a share line for each engine"
+  failed=$((failed + 1))
+elif [ "$failed" -eq 0 ]; then
+  mkdir -p "$(dirname "$shares")"
+  echo "$share_lines" >"$shares"
+  echo "gates: shares written to $shares"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
