@@ -85,7 +85,8 @@ foreach {x0 x1} [list $centre_x0 [expr {$centre_x0 + $centre_edge_width}] \
 }
 # The engines' results turn round the top of the east column on their way to the
 # packer, and global routing found the upright tracks at that corner full. A partial
-# blockage halves the cells there, so their pins leave the tracks to the turning wires.
+# blockage keeps most cells out of it, so their pins leave the tracks to the turning
+# wires; global placement leaves it almost empty.
 set corner_x0 [expr {$centre_x1 - $corner_reach}]
 set corner_x1 [expr {$column_x(east) + $corner_overhang}]
 create_blockage -region [list $corner_x0 [expr {$column_top - $corner_reach}] \
