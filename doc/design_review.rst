@@ -40,8 +40,8 @@ now stands. The last column names the covering test or run, not its result, and
        and both clock trees cross its band as well.
      - minor
      - Every group that crosses the band is listed and crosses on Metal2 and Metal4.
-     - check-floorplan, nets crossing the hit-bus band (after global placement; after global
-       route planned)
+     - check-floorplan, nets crossing the hit-bus band after global placement; the route
+       stage's count after global route (883 nets against 2,154 upright tracks in r07)
    * - O4
      - The engine range left out three engines, which the requirements accept.
      - minor

@@ -16,10 +16,17 @@ r03 clock tree, global route        d6e35ff 0        0        +0.021    0       
 r04 routed, full sign-off (FAIL)    d6e35ff 0        0        +0.059    0        0     513,500    `r04 <r04_first_signoff.rst>`_
 r05 routed, full sign-off (PASS)    2e788ab 0        0        +0.065    0        0     512,223    `r05 <r05_signoff_pass.rst>`_
 r06 routed, full sign-off (PASS)    658a962 0        0        +0.077    0        0     510,367    `r06 <r06_routed_clock_phase.rst>`_
+r07 routed, ECO, sign-off (PASS)    5b7aafb 0        0        +0.083    0        0     523,950    `r07 <r07_closure.rst>`_
+r08 release 1.0, clean checkout     71ece41 0        0        +0.083    0        0     523,950    `r08 <r08_release.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
 trial global route at placement. In r03 hold is before the repair at global
 route, at the fast corner. From r04 on the figures are the sign-off's, with its
 own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
-+0.880 ns, r06 +0.871 ns), hold the worst over all modes at the fast corner.
++0.880 ns, r06 +0.871 ns, r07 and r08 +0.929 ns), hold the worst over all modes
+at the fast corner. From r07 on the layout holds the 374 spare cells.
+
+Two records belong to no single run: the hand-off read-back
+(`handoff_readback.rst <handoff_readback.rst>`_) and the analyses for the chip top
+(`analyses.rst <analyses.rst>`_), both on the release layout.
