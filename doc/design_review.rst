@@ -76,7 +76,7 @@ now stands. The last column names the covering test or run, not its result, and
      - The combining gate and the gates ahead of it are chosen for matched rise and fall delay.
        Requirement 8 is shown on the synthesized netlist.
      - check-req8, the requirement 8 simulation on the synthesized netlist (tests/clock/), and
-       check-req8-routed on the routed netlist at slow and fast (run r06)
+       check-req8-routed on the routed netlist at slow and fast (runs r06 to r08)
    * - L4
      - K was read live, so a K write accepted under back-pressure changed regions already in the
        engines and the packer.
@@ -112,7 +112,7 @@ now stands. The last column names the covering test or run, not its result, and
      - minor
      - No change. Sign-off's clock figures leave out the macro clock pins, so own scripts
        measure these and fail the sign-off build when over.
-     - check-clock-tree on the routed layout, every corner and mode (run r05)
+     - check-clock-tree on the routed layout, every corner and mode (runs r05 to r08)
    * - R1
      - Address 235 occurs in every lap, not only the last. A request for crossing 235 of a full
        lap read N+1 at address 0 and missed its late stubs, in 13 of 14 laps.

@@ -309,11 +309,15 @@ sg13g2_sdfrbpq_1   2     register, with scan and reset pins
 sg13g2_tielo       4     one for every 8 tied inputs
 ================== ===== ===========================================
 
-That is 374 cells in all (``spare_*``), of which 44 are flops. Every input is
-tied low, the flops' clock pins included, so no clock tree reaches them, and
-the outputs are open. The cells and their tie nets are closed to repair, and
-they are left off the scan chains. A change connects a spare by new wires and
-takes its input off the tie net.
+That is 374 cells in all (``spare_*``), of which 44 are flops. Every data,
+scan and reset input is tied low and the outputs are open. The flops' clock
+pins are tied too until the clock trees are built; then each flop is moved to
+the nearest leaf of the core or clk_bx tree that drives flops alone, so the
+spares are clocked in every mode and the tree builder never sees them. Leaves
+take at most 7 sinks, one under the fanout limit, which leaves room on every
+leaf for a spare or for a register that a later change adds. The cells and
+their tie nets are closed to repair, and they are left off the scan chains. A
+change connects a spare by new wires and takes its inputs off the tie net.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, TopMetal1
 stripes over the whole block and Metal5 stripes over the macros that cross their
