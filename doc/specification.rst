@@ -285,6 +285,20 @@ edge, and the packet port, clocks, resets, test and scan pins on the north edge
 (Metal2, Metal4), with ``clk_hr`` next to ``clk_lr`` at the centre. The south
 edge has no pins.
 
+Clock trees and ECO stage
+-------------------------
+
+The trees are built after placement, behind the clock mux and the two scan
+muxes, with a skew bound of 0.3 ns. They use ``sg13g2_buf_2``, ``_8`` and ``_16``
+and the inverters, and leave out ``sg13g2_buf_4``, whose rise is 20 to 35 ps
+slower than its fall at the slow corner and would narrow the high phase of the
+core clock at every stage (requirement 8). A leaf drives at most 7 registers.
+
+Every build ends with an ECO stage on the routed database. It loads the three
+modes at both corners with extracted wires, repairs whatever misses setup,
+hold, slew, capacitance or fanout, reroutes only the changed nets and reports
+each change, none included.
+
 Spare cells
 -----------
 
