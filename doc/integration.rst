@@ -7,10 +7,9 @@ fills the centre column and the band above the macros. The ports are defined in
 LEIPZIG-SSU interface. These notes give what the chip top needs to place, power,
 clock and time the block.
 
-Figures that come from a layout name it. Most come from the layout of run r06
-(commit 658a962), the last signed-off development layout, and will be replaced
-by those of the release run. They are kept in tables to make that easy. The
-outline below is fixed and holds for the release.
+Figures that come from a layout name it. They come from the release run r08,
+in which a clean checkout of commit 71ece41 ran ``make signoff``. Its layout is
+the same as that of run r07 (DEF sha256 98f285a9).
 
 Outline
 -------
@@ -31,17 +30,20 @@ die                             core plus margins            1,962.72 x 1,232.28
 die area                                                     2,418,619 um2
 =============================== ============================ ==================
 
-The origin of the block is the south-west corner of the die. The layout of run
-r06 still had the earlier outline of 1,961.28 x 1,236.06 um. Its pin
-coordinates below will shift by a few micrometres in the release.
+The origin of the block is the south-west corner of the die.
+
+Keep-outs
+---------
 
 We ask the chip top to keep these rules over the block:
 
 * Nothing of the chip is drawn on Metal1 to TopMetal1 inside the outline. The
-  block's abstract (LEF) obstructs those layers wherever the block has shapes,
-  and TopMetal1 over the whole width of its supply stripes.
-* TopMetal2 is left to the chip. The block draws nothing on it, and the chip's
-  power straps and wide wires can cross the block there.
+  block's abstract (LEF) obstructs Metal1 to Metal5 wherever the block has
+  shapes, and TopMetal1 from x = 16.54 to 1,946.54 um over the whole height,
+  which covers every supply stripe.
+* TopMetal2 is left to the chip. The block draws nothing on it (the final DEF
+  and the LEF of run r08 hold no TopMetal2 shape), and the chip's power straps
+  and wide wires can cross the block there.
 * The south edge has no pins. The other edges need room outside the die for
   wires to reach the pins on their layers.
 
@@ -73,30 +75,30 @@ The four clock pins are centred on the middle of the north edge on Metal4, 4.8
 um apart, in the order ``clk_bx``, ``clk_hr``, ``clk_lr``, ``clk_scan``, so
 ``clk_hr`` is next to ``clk_lr``.
 
-In the layout of run r06 the pins lie as follows (pin order file of that layout):
+In the release layout the pins lie as follows (build/ssu/handoff/ssu_pins.csv of
+run r08):
 
-=================================== ===== ===== ========== ==========================
-pins                                edge  count layers     position (um)
-=================================== ===== ===== ========== ==========================
-``stub_in``, ``stub_bc0``           west  129   Metal3/5   y = 732.90 to 800.10
-``hit_in``                          west  128   Metal3/5   y = 840.42 to 1,014.30
-``frm_data``                        east  40    Metal3/5   y = 794.22 to 1,000.86
-``hit_out``                         east  128   Metal3/5   y = 839.58 to 1,015.14
-``frm_valid``, ``frm_ready``        east  2     Metal3     y = 1,084.02 and 1,084.86
-``scan_in[2]`` to ``scan_in[7]``    north 6     Metal2/4   x = 20.64 to 22.56
-``scan_out``                        north 8     Metal2     x = 611.04 to 621.60
-``pkt_data``, ``pkt_valid``,        north 34    Metal2/4   x = 685.92 to 867.36
-``pkt_ready``
-``rst_bx_n``                        north 1     Metal2     x = 722.40
-``test_mode``                       north 1     Metal2     x = 912.48
-``rst_core_n``                      north 1     Metal2     x = 947.04
-``clk_bx``                          north 1     Metal4     x = 973.44
-``clk_hr``                          north 1     Metal4     x = 978.24
-``clk_lr``                          north 1     Metal4     x = 983.04
-``clk_scan``                        north 1     Metal4     x = 987.84
-``scan_in[0]``, ``scan_in[1]``      north 2     Metal2/4   x = 1,939.68
-``scan_en``                         north 1     Metal2     x = 1,940.64
-=================================== ===== ===== ========== ==========================
+========================================== ===== ===== ======== ==========================
+pins                                       edge  count layers   position (um)
+========================================== ===== ===== ======== ==========================
+``stub_in``, ``stub_bc0``                  west  129   Metal3/5 y = 729.54 to 795.90
+``hit_in``                                 west  128   Metal3/5 y = 836.22 to 1,015.14
+``frm_data``                               east  40    Metal3/5 y = 797.58 to 988.26
+``hit_out``                                east  128   Metal3/5 y = 836.22 to 1,015.98
+``frm_valid``, ``frm_ready``               east  2     Metal3   y = 1,078.14 and 1,078.98
+``scan_in[2]`` to ``scan_in[7]``           north 6     Metal2/4 x = 20.64 to 22.56
+``scan_out``                               north 8     Metal2   x = 637.92 to 652.32
+``pkt_data``, ``pkt_valid``, ``pkt_ready`` north 34    Metal2/4 x = 710.88 to 855.84
+``rst_bx_n``                               north 1     Metal2   x = 821.28
+``test_mode``                              north 1     Metal2   x = 936.48
+``rst_core_n``                             north 1     Metal2   x = 948.96
+``clk_bx``                                 north 1     Metal4   x = 974.40
+``clk_hr``                                 north 1     Metal4   x = 979.20
+``clk_lr``                                 north 1     Metal4   x = 984.00
+``clk_scan``                               north 1     Metal4   x = 988.80
+``scan_in[0]``, ``scan_in[1]``             north 2     Metal2/4 x = 1,940.64
+``scan_en``                                north 1     Metal2   x = 1,941.60
+========================================== ===== ===== ======== ==========================
 
 That is 257 pins on the west edge, 170 on the east edge and 58 on the north
 edge, 485 in all.
@@ -114,9 +116,8 @@ VDD     26      2.2 um    75.6 um   x = 55.44 um           x = 1,945.44 um
 VSS     26      2.2 um    75.6 um   x = 17.64 um           x = 1,907.64 um
 ======= ======= ========= ========= ====================== ==============
 
-The stripes start 7.56 um inside the west core edge. The east and west margins
-are 10.08 um in the layout of run r06 as in the fixed outline, and the stripes
-stand at the same positions in both. The chip feeds the block from
+The stripes start 7.56 um inside the west core edge and run from the south edge
+of the die to the north edge (layout of run r08). The chip feeds the block from
 its TopMetal2 straps, which run east to west over the block and meet the stripes
 of their own net through TopVia2.
 
@@ -130,33 +131,32 @@ the model a VDD strap and its VSS strap are at the same height. In the chip the
 two lie side by side.
 
 The 3% limit per rail is the block's share of the chip's budget. We ran the
-sign-off's IR check again with the feed points moved, on the layout of run r06
-and its workload power of 63.97 mW (``signoff run --only ir`` with a scratch
+sign-off's IR check again with the feed points moved, on the release layout and
+its workload power of 66.65 mW (run r08, ``signoff run --only ir`` with a scratch
 copy of the power settings, one output folder for each case):
 
-============================================ ====== ======== ======= ======== =======
-pairs of straps at y (um)                    feeds  VDD      VDD     VSS      VSS
-                                             a net  drop     (mV)    drop     (mV)
-============================================ ====== ======== ======= ======== =======
-150 and 1,050, as assumed                    52     0.235%   2.82    0.220%   2.64
-150, 600 and 1,050                           78     0.118%   1.41    0.119%   1.43
-450 and 750, each moved 300 um to the middle 52     0.276%   3.31    0.279%   3.35
-20 and 1,216, at the block's edges           52     0.352%   4.23    0.332%   3.98
-618 only, one pair over the middle           26     0.380%   4.56    0.398%   4.77
-450 only, the assumed pair moved 300 um      26     0.559%   6.71    0.581%   6.98
-north, which takes the north pair off
-the block
-750 only                                     26     0.502%   6.03    0.520%   6.24
-1,050 only                                   26     0.888%   10.7    0.905%   10.9
-150 only                                     26     0.947%   11.4    0.958%   11.5
-============================================ ====== ======== ======= ======== =======
+================================================ ====== ======== ======= ======== =======
+pairs of straps at y (um)                        feeds  VDD      VDD     VSS      VSS
+                                                 a net  drop     (mV)    drop     (mV)
+================================================ ====== ======== ======= ======== =======
+150 and 1,050, as assumed                        52     0.247%   2.96    0.246%   2.95
+150, 600 and 1,050                               78     0.125%   1.49    0.123%   1.48
+450 and 750, each moved 300 um to the middle     52     0.287%   3.44    0.301%   3.61
+20 and 1,212.28, 20 um inside the edges          52     0.366%   4.39    0.361%   4.33
+616.14 only, one pair over the middle            26     0.403%   4.84    0.426%   5.11
+450 only, the south pair moved 300 um north      26     0.590%   7.08    0.617%   7.41
+750 only                                         26     0.542%   6.51    0.551%   6.62
+1,050 only                                       26     0.945%   11.3    0.951%   11.4
+150 only                                         26     0.979%   11.8    1.005%   12.1
+================================================ ====== ======== ======= ======== =======
 
 Every case meets the 3% limit, and the first row reproduces the signed-off
-figure of run r06. With two pairs on the block the drop moves by at most 0.12
-points of the supply over the cases we ran. A single pair over the middle gives
-1.6 times the assumed figure, and a single pair near one end up to four times,
-worst at the far end of the stripes. A pair whose VDD and VSS straps lie a strap
-width apart was not run. That offset is far smaller than the moves above.
+figure of run r08. With two pairs on the block the worse rail moves by at most
+0.12 points of the supply over the cases we ran, and a third pair halves it. A
+single pair over the middle gives 1.7 times the assumed figure, and a single
+pair near one end up to four times, worst at the far end of the stripes. A pair
+whose VDD and VSS straps lie a strap width apart was not run. That offset is far
+smaller than the moves above.
 
 We ask the chip top for at least two pairs of straps across the block, each
 crossing every stripe of its net with a TopVia2 array. The chip top must confirm
@@ -164,8 +164,8 @@ the heights it uses. If they differ from 150 and 1,050 um, we rerun the analysis
 with its feed points, and ``make ir-maps`` draws the map of each rail from that
 sign-off run.
 
-On the workload the block draws 63.97 mW (layout of run r06, mode ``hr``, typical
-corner, sign-off ``power``), of which the macros take 23.36 mW.
+On the workload the block draws 66.65 mW (run r08, mode ``hr``, typical corner,
+sign-off ``power``), of which the macros take 23.36 mW.
 
 Clocks
 ------
@@ -214,10 +214,10 @@ fall into the 16 core cycles for which ``frm_ready`` may be low.
 ================================================== =============== ============ ===============================
 rate switch figure                                 limit           measured     from
 ================================================== =============== ============ ===============================
-shortest core clock phase, synthesized netlist     >= 3.6 ns       3.621 ns     ``make check-req8``, run r06
-shortest phase, routed netlist, slow and fast      >= 3.6 ns       3.601 ns,    ``make check-req8-routed``,
-                                                                   3.622 ns     layout of run r06
-longest switch                                     <= 8 ``clk_lr`` 5.49 cycles  ``make check-req8``, run r06
+shortest core clock phase, synthesized netlist     >= 3.6 ns       3.621 ns     ``make check-req8``, run r08
+shortest phase, routed netlist, slow and fast      >= 3.6 ns       3.613 ns,    ``make check-req8-routed``,
+                                                                   3.624 ns     run r08
+longest switch                                     <= 8 ``clk_lr`` 5.49 cycles  ``make check-req8``, run r08
 ================================================== =============== ============ ===============================
 
 The port budgets of the core interface count from the mean arrival of the core
@@ -226,26 +226,29 @@ that latency as the block's clock insertion at ``frm_*`` and ``pkt_*``. The hr
 and lr figures differ by a few picoseconds, which allows the framer to time the
 port on the same figures in both modes.
 
-===== ========= ============================= ==================================
-mode  corner    mean arrival at the core port range at the ``frm_*`` and
-                registers, from the pin (ns)  ``pkt_ready`` registers (ns)
-===== ========= ============================= ==================================
-hr    slow      1.824                         1.792 to 1.874
-hr    typical   1.161
-hr    fast      0.785                         0.787 to 0.828
-lr    slow      1.834                         1.801 to 1.883
-lr    typical   1.166
-lr    fast      0.787                         0.791 to 0.832
-===== ========= ============================= ==================================
+===== ========= ============================== ==================================
+mode  corner    mean arrival at the ``frm_*``  range at those registers (ns)
+                and ``pkt_*`` registers, from
+                the pin (ns)
+===== ========= ============================== ==================================
+hr    slow      1.839                          1.824 to 1.861
+hr    typical   1.189                          1.179 to 1.204
+hr    fast      0.815                          0.804 to 0.825
+lr    slow      1.846                          1.831 to 1.868
+lr    typical   1.195                          1.184 to 1.209
+lr    fast      0.819                          0.807 to 0.829
+===== ========= ============================== ==================================
 
-The means are those of the sign-off's ``clocks`` check over the 104 registers at
-the core ports, and the ranges are the late arrivals of
-``make check-clock-tree`` at the 56 registers behind ``frm_*`` and
-``pkt_ready``, both on the layout of run r06. The same check gives at most 9 ps
-(slow) and 4 ps (fast) between lr and hr at any of those registers, against a
-limit of 150 ps. ``clk_bx`` arrives at its port registers at 1.254 ns (slow),
-0.810 ns (typical) and 0.559 ns (fast), and ``clk_scan`` at 1.644, 1.045 and
-0.711 ns in mode ``shift``.
+The figures are the late arrivals of the rising core clock at the 93 registers
+of ``frm_*`` and ``pkt_*`` in the hand-off timing summary of run r08
+(ssu_timing.txt, with the hand-off SPEF of each corner). The sign-off's
+``clocks`` check of the same run, over its 105 core port registers, gives means
+of 1.831 ns (slow), 1.169 ns (typical) and 0.792 ns (fast) in hr. At the 56
+registers behind ``frm_*`` and ``pkt_ready``, ``make check-clock-tree`` finds at
+most 9 ps (slow) and 5 ps (fast) between lr and hr (``port_latency_delta``,
+run r08), against a limit of 150 ps. ``clk_bx`` arrives at its port registers at
+1.296 ns (slow), 0.837 ns (typical) and 0.574 ns (fast), and ``clk_scan`` at
+1.768, 1.120 and 0.757 ns in mode ``shift`` (sign-off ``clocks``, run r08).
 
 Resets
 ------
@@ -284,11 +287,13 @@ columns at the edges of the north band. They have no reset, and neither block
 reset touches them.
 
 ====== ===== ==================== ==================== ==========================
-stage  edge  x in run r06 (um)    y in run r06 (um)    budget at its pin
+stage  edge  x in run r08 (um)    y in run r08 (um)    budget at its pin
 ====== ===== ==================== ==================== ==========================
-first  west  10.08 to 33.12       737 to 1,217         input, 50% of ``clk_bx``
-second east  1,911 to 1,934       760 to 1,164         output, 50% of ``clk_bx``
+first  west  10.08 to 49.92       733 to 1,217         input, 50% of ``clk_bx``
+second east  1,912.80 to 1,952.64 756 to 1,168         output, 50% of ``clk_bx``
 ====== ===== ==================== ==================== ==========================
+
+The coordinates are the extent of the stage's 128 flops in the final DEF.
 
 In ``test_mode`` the first stage lies in scan chain 0 and the second in chain 1,
 both on ``clk_scan``. The bus does not pass through the block in test.
@@ -367,53 +372,78 @@ The chip top times the interfaces in modes ``hr`` and ``lr`` with ``test_mode``
 and ``scan_en`` held at 0, and the scan ports in mode ``shift``. The Liberty
 views are written from mode ``hr``, and their core ports are timed against
 ``clk_hr`` only. In ``lr`` the latency at the port registers is within 9 ps of
-that in ``hr`` (see Clocks) and the period is twice as long.
+that in ``hr`` (see Clocks) and the period is twice as long, so the chip top
+times ``lr`` with the same arcs and the SDC of that mode.
 
 Scan
 ----
 
 The block has eight chains. Chains 0 and 1 hold the ``clk_bx`` registers and
 chains 2 to 7 the core registers. All of them shift on ``clk_scan`` in
-``test_mode``. The 14 flops of the clock mux are left off the chains. In the
-layout of run r06 the chains of its final netlist are:
+``test_mode``. The 14 flops of the clock mux and the 44 spare flops are left off
+the chains. In the final netlist of run r08 (``make scan-figures``) the chains
+are:
 
 ===== =============================================== ======
 chain main units                                      flops
 ===== =============================================== ======
 0     intake, hit bus first stage                     330
 1     intake, hit bus second stage                    331
-2     scheduler, dispatch, engine 0, bank 0           653
-3     engines                                         654
-4     engines                                         654
-5     packer, engine 0, bank 2, scheduler             653
-6     packer, cone table, packet receiver             654
-7     cone table, packer                              654
+2     cone table, scheduler, engine 0, bank 0         653
+3     dispatch, engines                               654
+4     engines, cone table                             654
+5     engine 0, packer, engine 2, bank 2              653
+6     packer                                          654
+7     cone table, packer, engine 1                    654
 ===== =============================================== ======
 
-That puts 4,583 of the 4,597 flops (99.70%) on a chain.
+That puts 4,583 of the design's 4,597 flops (99.70%) on a chain.
+
+Spare cells
+-----------
+
+The block contains 374 spare cells (``spare_*``) in 22 groups of 13 cells and 4
+tie cells each, on a 200 um grid over the standard-cell area: four groups in the
+centre column and 18 in the north band. They are placed, powered and tied inside
+the block and appear in both netlists, so the chip top needs no action for them.
+They serve a metal-only change of the block, which connects a spare by new wires
+and takes its inputs off the tie net (LEIPZIG-SSU specification, section Spare
+cells). In run r08 the 44 spare flops hang on leaves of the clock trees (34 on
+the core tree, 10 on the ``clk_bx`` tree) and are off the scan chains.
 
 Hand-off views
 --------------
 
-``make handoff`` and ``make pins`` build the views below from a clean checkout,
-running the flow from synthesis to the routed layout where needed. ``make
-signoff`` runs the full sign-off on the same layout.
+``make handoff`` writes the views below into build/ssu/handoff, running the flow
+from synthesis to the routed layout where needed, and ``make signoff`` runs the
+full sign-off on the same layout. The folder of the release is that of run r08.
+Its manifest.csv lists every file with its size, sha256, the command that made
+it, the commit (71ece41, clean tree) and the layout it rests on, and the chip top
+should check the files against it before use.
 
-============== ================================================================
-view           contents
-============== ================================================================
-GDS            full layout, merged with the standard-cell and SRAM layouts
-LEF            abstract with pins, the TopMetal1 supply stripes and obstructions
-Liberty        timing abstract, one per corner (slow 1.08 V 125 C, typical
-               1.2 V 25 C, fast 1.32 V -40 C)
-netlist        final gate-level netlist
-SPEF           extracted parasitics, one per corner
-SDC            one per mode (``hr``, ``lr``, ``shift``), written from the layout
-pin order      edge, layer and position of every pin (``ssu_pins.csv``)
-timing summary setup and hold per mode and corner, port budgets, clock figures
-============== ================================================================
+==================== ================================================================
+file                 contents
+==================== ================================================================
+ssu.gds              full layout, merged with the standard-cell and SRAM layouts
+ssu.lef              abstract with pins, the TopMetal1 supply stripes and obstructions
+ssu_CORNER.lib       timing abstract of mode ``hr``, one per corner (``slow`` 1.08 V
+                     125 C, ``typ`` 1.2 V 25 C, ``fast`` 1.32 V -40 C), drivers on
+                     the ports left out
+ssu.v                netlist for timing and equivalence, fill cells left out, tie
+                     cells and antenna diodes kept
+ssu_physical.v       netlist of every instance with its supply pins, fill cells
+                     included
+ssu_CORNER.spef      extracted parasitics, one per corner
+ssu_MODE.sdc         constraints of one mode (``hr``, ``lr``, ``shift``), with the
+                     port budgets against this layout's clock arrivals
+ssu_pins.csv         edge, layer and position of every signal pin
+ssu_timing.txt       setup and hold per mode and corner, port budgets, clock
+                     latency at the core port registers
+manifest.csv         size, sha256, command, commit and source of the 15 views
+==================== ================================================================
 
-The source constraints are in constraints/. The SPEF and Liberty views come from
-the PDK flow's one set of extraction rules, the same at every corner. Their
-figures are estimates for that reason. The sign-off scales that extraction to maximum and
-minimum RC for its own timing.
+The Liberty views are of mode ``hr`` (see Port budgets, drivers and loads for
+``lr``). The source constraints are in constraints/. The SPEF and Liberty views
+come from the PDK flow's one set of extraction rules, the same at every corner,
+so their figures are estimates. The sign-off scales that extraction to maximum
+and minimum RC for its own timing.
