@@ -56,6 +56,10 @@ unmapped = [layout.get_info(index).name for index in layout.layer_indexes()
 if unmapped:
     sys.exit(f"gds: shapes on layers without a GDS number: {', '.join(unmapped)}")
 
-layout.write(gds_file)
+# The file carries no write time, so that equal layouts give equal files.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {top.name}, {layout.cells()} cells, {len(layout.layer_indexes())} layers, "
       f"die {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um, written to {gds_file}")
