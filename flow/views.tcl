@@ -6,10 +6,10 @@ if {[info exists ::env(SSU_THREADS)]} {
 set_thread_count $thread_count
 set handoff_dir $build_dir/handoff
 set work_dir $build_dir/views
-set reports $build_dir/reports
-file mkdir $handoff_dir $work_dir $reports
+file mkdir $handoff_dir $work_dir
 
 set view $::env(SSU_VIEW)
+set modes {hr lr shift}
 set corner_libs [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C ${macro_master}_slow_1p08V_125C] \
     typ  [list sg13g2_stdcell_typ_1p20V_25C ${macro_master}_typ_1p20V_25C] \
@@ -27,7 +27,7 @@ if {$view eq "constraints"} {
         read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
         read_liberty $kit/sg13g2_sram/lib/$macro_lib.lib
     }
-    foreach mode {hr lr shift} {
+    foreach mode $modes {
         set_mode $mode
         dict for {corner libs} $corner_libs {
             define_scene ${mode}_$corner -mode $mode -liberty $libs
@@ -40,51 +40,65 @@ if {$view eq "constraints"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $work_dir/constraints.spef
     read_spef $work_dir/constraints.spef
-    foreach mode {hr lr shift} {
+    foreach mode $modes {
         set_mode $mode
         read_constraints constraints/ssu_$mode.sdc
     }
-    foreach mode {hr lr shift} {
+    foreach mode $modes {
         write_sdc -mode $mode $handoff_dir/ssu_$mode.sdc
     }
 
-    # The timing views are made from the main mode without drivers on the ports,
-    # since write_timing_model counts the port's driving cell into every arc.
-    set source [open $handoff_dir/ssu_$timing_mode.sdc]
-    set target [open $work_dir/ssu_model.sdc w]
-    foreach line [split [read $source] \n] {
-        if {![string match "set_driving_cell *" $line]} {
-            puts $target $line
+    # MODEL CONSTRAINTS
+    # Each mode's timing views are made from its hand-off constraints without drivers
+    # on the ports, since write_timing_model counts the port's driving cell into every arc.
+    foreach mode $modes {
+        set source [open $handoff_dir/ssu_$mode.sdc]
+        set target [open $work_dir/ssu_model_$mode.sdc w]
+        foreach line [split [read $source] \n] {
+            if {![string match "set_driving_cell *" $line]} {
+                puts $target $line
+            }
         }
+        close $source
+        close $target
     }
-    close $source
-    close $target
 
     # ABSTRACT AND NETLISTS
     # The physical netlist keeps every instance with its supply pins, fill included.
     write_abstract_lef $handoff_dir/ssu.lef
     write_verilog -include_pwr_gnd $handoff_dir/ssu_physical.v
-} else {
-    set corner $view
+} elseif {$view eq "parasitics"} {
+    # PARASITICS
+    # The kit's flow gives one set of extraction rules, so every corner has the same
+    # wires. The extraction runs with the corner's libraries loaded, and its figures
+    # differ in the last digits from one corner to the next.
+    set corner $::env(SSU_CORNER)
     lassign [dict get $corner_libs $corner] cell_lib macro_lib
     read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
     read_liberty $kit/sg13g2_sram/lib/$macro_lib.lib
-
-    # PARASITICS
-    # The kit's flow gives one set of extraction rules, so every corner has the same wires.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $handoff_dir/ssu_$corner.spef
-    read_spef $handoff_dir/ssu_$corner.spef
-
+} elseif {$view eq "timing"} {
     # TIMING VIEW
-    read_constraints $work_dir/ssu_model.sdc
-    write_timing_model -library_name ssu_$corner -cell_name $design $handoff_dir/ssu_$corner.lib
+    # One corner and one mode in each session: with several corners loaded, the fast
+    # view would take the slow corner's clock-to-output times.
+    set corner $::env(SSU_CORNER)
+    set mode $::env(SSU_MODE)
+    set name ssu_${mode}_$corner
+    lassign [dict get $corner_libs $corner] cell_lib macro_lib
+    read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+    read_liberty $kit/sg13g2_sram/lib/$macro_lib.lib
+    read_spef $handoff_dir/ssu_$corner.spef
+    read_constraints $work_dir/ssu_model_$mode.sdc
+    write_timing_model -library_name $name -cell_name $design $handoff_dir/$name.lib
 
     # REPORTS
-    report_checks -path_delay min_max -format end -group_path_count 5 -digits 3 > $reports/views_slack_$corner.rpt
-    report_clock_latency -digits 3 > $reports/views_latency_$corner.rpt
-    report_clock_skew -digits 3 > $reports/views_skew_$corner.rpt
+    report_checks -path_delay min_max -format end -group_path_count 5 -digits 3 > $work_dir/${name}_slack.rpt
+    report_clock_latency -digits 3 > $work_dir/${name}_latency.rpt
+    report_clock_skew -digits 3 > $work_dir/${name}_skew.rpt
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+} else {
+    error "views: unknown view $view"
 }

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 handoff_dir = Path(sys.argv[1])
+expected = set(sys.argv[2:])
 manifest = handoff_dir / "manifest.csv"
 if not manifest.is_file():
     sys.exit(f"check manifest: no {manifest}")
@@ -27,6 +28,16 @@ listed = {row["file"] for row in rows}
 for path in sorted(handoff_dir.iterdir()):
     if path.name != manifest.name and path.name not in listed:
         print(f"FAIL {path.name} is not in the manifest")
+        failures += 1
+
+# Where the views are named, the folder must hold exactly those.
+if expected:
+    present = {path.name for path in handoff_dir.iterdir() if path.name != manifest.name}
+    for name in sorted(expected - present):
+        print(f"FAIL the view {name} is missing")
+        failures += 1
+    for name in sorted(present - expected):
+        print(f"FAIL {name} is no view of the hand-off")
         failures += 1
 commits = sorted({f"{row['commit'][:12]} ({row['tree']})" for row in rows})
 print(f"manifest: {len(rows)} views, commits {', '.join(commits)}")

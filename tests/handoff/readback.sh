@@ -34,20 +34,38 @@ step() {
         echo "FAIL $name, see $out/$name.log"
         grep -E "^FAIL|Error" "$out/$name.log" | head -10
     fi
-    grep -E "^(manifest|die|pins|paths|clocks):|^worst slack" "$out/$name.log" | sed 's/^/    /'
+    grep -E "^(manifest|die|pins|paths|clocks|chains):|^worst slack" "$out/$name.log" | sed 's/^/    /'
 }
 
 # MANIFEST
-step manifest python3 "$script_dir/check_manifest.py" "$handoff"
+# The folder must hold exactly these views: a timing view without its mode in the
+# name is stale and fails here.
+views="ssu.gds ssu.lef ssu.v ssu_physical.v ssu_pins.csv ssu_scan_chains.txt ssu_timing.txt"
+for mode in hr lr shift; do
+    views="$views ssu_$mode.sdc"
+    for corner in slow typ fast; do
+        views="$views ssu_${mode}_$corner.lib"
+    done
+done
+for corner in slow typ fast; do
+    views="$views ssu_$corner.spef"
+done
+step manifest python3 "$script_dir/check_manifest.py" "$handoff" $views
 
 # GDS AND PIN ORDER AGAINST THE LEF
 step gds "$python_exe" "$script_dir/check_gds.py" "$handoff/ssu.lef" "$handoff/ssu.gds" \
     "$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map" "$handoff/ssu_pins.csv"
 
-# LEF AND LIBERTY AS A BLACK BOX
-for corner in slow typ fast; do
-    step "blackbox_$corner" env READBACK_HANDOFF="$handoff" READBACK_OUT="$out" READBACK_CORNER=$corner \
-        $LAYOUT_RUN "$script_dir/blackbox.tcl"
+# SCAN CHAINS AGAINST THE NETLIST
+step scan_chains python3 "$script_dir/check_scan_chains.py" "$handoff/ssu.v" "$handoff/ssu_scan_chains.txt" \
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+
+# LEF AND LIBERTY AS A BLACK BOX, WITH THE MODE'S OWN CONSTRAINTS
+for mode in hr lr shift; do
+    for corner in slow typ fast; do
+        step "blackbox_${mode}_$corner" env READBACK_HANDOFF="$handoff" READBACK_OUT="$out" \
+            READBACK_MODE=$mode READBACK_CORNER=$corner $LAYOUT_RUN "$script_dir/blackbox.tcl"
+    done
 done
 
 # CONSTRAINTS IN A PLAIN SESSION

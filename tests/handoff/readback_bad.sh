@@ -16,14 +16,14 @@ rm -rf "${out:?}"
 mkdir -p "$out"
 
 # Each case links every view of the folder but the spoilt one, which is a changed
-# copy, and the read-back must fail at the step that reads that view.
+# copy or an added file, and the read-back must fail at the step that reads that view.
 scratch() {
     local case_dir=$out/$1/handoff
     mkdir -p "$case_dir"
     for file in "$handoff"/*; do
         ln -s "$file" "$case_dir/$(basename "$file")"
     done
-    rm "$case_dir/$2"
+    rm -f "$case_dir/$2"
     echo "$case_dir"
 }
 
@@ -74,9 +74,30 @@ echo "lef_pin_moved: pin $moved moved by 2 um"
 expect_failure lef_pin_moved gds "pin $moved: no" "$case_dir"
 
 # LIBERTY WITH ONE PIN RENAMED
-case_dir=$(scratch liberty_pin_renamed ssu_slow.lib)
-sed 's/pin("frm_ready")/pin("frm_ready_x")/' "$handoff/ssu_slow.lib" > "$case_dir/ssu_slow.lib"
-expect_failure liberty_pin_renamed blackbox_slow "frm_ready" "$case_dir"
+case_dir=$(scratch liberty_pin_renamed ssu_hr_slow.lib)
+sed 's/pin("frm_ready")/pin("frm_ready_x")/' "$handoff/ssu_hr_slow.lib" > "$case_dir/ssu_hr_slow.lib"
+expect_failure liberty_pin_renamed blackbox_hr_slow "frm_ready" "$case_dir"
+
+# HR VIEW UNDER THE LR NAME
+# The library inside is renamed too, so that only the related clocks give it away.
+case_dir=$(scratch hr_view_as_lr ssu_lr_slow.lib)
+sed 's/^library (ssu_hr_slow)/library (ssu_lr_slow)/' "$handoff/ssu_hr_slow.lib" > "$case_dir/ssu_lr_slow.lib"
+expect_failure hr_view_as_lr blackbox_lr_slow "related to {clk_hr} in ssu_lr_slow, not to clk_lr" "$case_dir"
+
+# TIMING VIEW WITHOUT A MODE IN ITS NAME
+case_dir=$(scratch view_without_mode ssu_slow.lib)
+cp "$handoff/ssu_hr_slow.lib" "$case_dir/ssu_slow.lib"
+expect_failure view_without_mode manifest "ssu_slow.lib is no view of the hand-off" "$case_dir"
+
+# SCAN CHAIN FILE WITH TWO FLOPS SWAPPED
+# The second and third flops of chain 2 change places.
+case_dir=$(scratch scan_flops_swapped ssu_scan_chains.txt)
+awk '/^chain / { chain = $2; index_in_chain = 0; print; next }
+     chain == 2 && ++index_in_chain == 2 { held = $0; next }
+     { print }
+     chain == 2 && index_in_chain == 3 { print held }' \
+    "$handoff/ssu_scan_chains.txt" > "$case_dir/ssu_scan_chains.txt"
+expect_failure scan_flops_swapped scan_chains "comes from" "$case_dir"
 
 # CONSTRAINTS THAT CALL THE SIGN-OFF HELPER
 case_dir=$(scratch sdc_with_helper ssu_hr.sdc)
