@@ -343,6 +343,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--macro-script", default="flow/macros.tcl")
     parser.add_argument("--limits", default="signoff/ssu.limits.toml")
+    parser.add_argument("--scan-spare", action="append", default=[], metavar="NAME",
+                        help="spare flop that a metal-only change has put on a chain")
     args = parser.parse_args()
 
     report = Report()
@@ -707,10 +709,15 @@ def main():
         return verdict(ok), "; ".join(result) or "no supply pin", f"VDD and VSS on {SUPPLY_LAYER} only"
 
     # SCAN
+    def on_chain_by_design(component):
+        return not re.search(SPARE, component["plain"]) or component["plain"] in args.scan_spare
+
     flops = {c["plain"]: c for c in placed.components.values()
-             if is_scan(c["master"]) and not re.search(SPARE, c["plain"])}
+             if is_scan(c["master"]) and on_chain_by_design(c)}
     spare_flops = [c["plain"] for c in placed.components.values()
-                   if is_scan(c["master"]) and re.search(SPARE, c["plain"])]
+                   if is_scan(c["master"]) and not on_chain_by_design(c)]
+    # A named spare that is no spare scan flop of the layout fails the membership item.
+    unknown_spares = [name for name in args.scan_spare if name not in flops or not re.search(SPARE, name)]
     membership = defaultdict(list)
     for chain, members in chains.items():
         for name in members:
@@ -792,19 +799,22 @@ def main():
         missing = [name for name in flops if name not in membership]
         twice = [name for name, ids in membership.items() if len(ids) > 1]
         strangers = [name for name in membership if name not in flops]
-        ok = not missing and not twice and not strangers
+        ok = not missing and not twice and not strangers and not unknown_spares
         measured = (f"{len(flops)} scan flops in the DEF and {len(spare_flops)} spare ones, "
                     f"{sum(len(m) for m in chains.values())} chain entries; "
                     f"in no chain {len(missing)}, in more than one {len(twice)}, chain entries that are no scan flop "
                     f"{len(strangers)}")
-        for label, names in (("in no chain", missing), ("twice", twice), ("no scan flop", strangers)):
+        if args.scan_spare:
+            measured += f"; spares counted as scan flops: {listing(args.scan_spare, 3)}"
+        for label, names in (("in no chain", missing), ("twice", twice), ("no scan flop", strangers),
+                             ("named spare that is no spare scan flop", unknown_spares)):
             if names:
                 measured += f"; {label}: {listing(names, 3)}"
         return verdict(ok), measured, "every scan flop in exactly one chain"
 
     def check_scan_master():
         of_master = [c["plain"] for c in placed.components.values()
-                     if c["master"].name == SCAN_FLOP and not re.search(SPARE, c["plain"])]
+                     if c["master"].name == SCAN_FLOP and on_chain_by_design(c)]
         missing = [name for name in of_master if name not in membership]
         others = defaultdict(int)
         for name, flop in flops.items():
@@ -826,14 +836,14 @@ def main():
         return verdict(not wrong), measured, f"only the clock-mux flops ({pattern}) unscanned"
 
     def source_of(net):
-        # Repair may put buffers or pairs of inverters into the scan path; an odd count inverts the data.
+        # Repair may put buffers, delay cells or pairs of inverters into the scan path; an odd count inverts the data.
         inverted = False
         for _ in range(32):
             driver = placed.driver(net) if net else None
             if driver is None or driver[0] == "PIN":
                 return driver, inverted
             master = placed.components[driver[0]]["master"]
-            if not re.match(r"sg13g2_(buf|dlygate|inv)_", master.name):
+            if not re.match(r"sg13g2_(buf|dlygate4sd\d|inv)_", master.name):
                 return (plain(driver[0]), driver[1]), inverted
             inverted ^= master.name.startswith("sg13g2_inv_")
             passed_cells.add(driver[0])

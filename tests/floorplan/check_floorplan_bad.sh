@@ -1,11 +1,14 @@
 #!/bin/bash
-# Usage: check_floorplan_bad.sh PLACED_DEF FLOORPLAN_DEF GLOBAL_PLACE_DEF SCAN_CHAINS OUT_DIR
+# Usage: check_floorplan_bad.sh PLACED_DEF FLOORPLAN_DEF GLOBAL_PLACE_DEF SCAN_CHAINS OUT_DIR [CHECK_OPTION...]
+# Options after OUT_DIR go to both runs of the check, such as --scan-spare NAME.
 set -u
 placed=$1
 floorplan_def=$2
 regions_def=$3
 chains=$4
 out=$5
+shift 5
+options=("$@")
 script_dir=$(dirname "$0")
 mkdir -p "$out"
 
@@ -22,7 +25,7 @@ awk -v macro='    - g_bank\\[0\\].u_bank.u_sram_low.u_macro ' '
 # RUNS
 check() {
     python3 "$script_dir/check_floorplan.py" --def "$1" --floorplan-def "$floorplan_def" \
-        --regions-def "$regions_def" --chains "$chains" > "$2" 2>&1
+        --regions-def "$regions_def" --chains "$chains" "${options[@]}" > "$2" 2>&1
 }
 check "$placed" "$out/good.rpt"
 good_status=$?

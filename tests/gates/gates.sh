@@ -1,11 +1,13 @@
 #!/bin/bash
-# Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE]]]
+# Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE [SOURCE_DIR]]]]
 # The closed-gate shares of the workload run are written to SHARES_FILE only when every run passes.
+# SOURCE_DIR holds the design.json whose bench runs and the bench files it names (default: the repository).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
 work=${2:-$root/build/checks/gates}
 shares=${3:-$work/gate_shares.txt}
+source_dir=${4:-$root}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 jobs=4
 
@@ -18,6 +20,8 @@ fail() {
 rm -f "$shares"
 [ -s "$rtl/ssu.sv" ] || fail "missing RTL $rtl/ssu.sv"
 rtl=$(cd "$rtl" && pwd)
+[ -s "$source_dir/design.json" ] || fail "missing $source_dir/design.json"
+source_dir=$(cd "$source_dir" && pwd)
 mkdir -p "$work"
 rm -f "$work"/files.f "$work"/ssu_gate_bind.sv "$work"/run_*.log "$work"/run_*.status
 
@@ -43,7 +47,7 @@ listed() {
 entry = json.load(open(sys.argv[1]))
 for key in sys.argv[2:]:
     entry = entry[key]
-print("\n".join(entry))' "$root/design.json" "$@"
+print("\n".join(entry))' "$source_dir/design.json" "$@"
 }
 
 design_files=$(listed files) || fail "no design files in design.json"
@@ -54,7 +58,8 @@ for file in $design_files; do
   sources+=("$rtl/$(basename "$file")")
 done
 for file in $bench_files; do
-  sources+=("$root/$file")
+  [ -s "$source_dir/$file" ] || fail "missing bench file $source_dir/$file"
+  sources+=("$source_dir/$file")
 done
 printf '%s\n' -DFUNCTIONAL \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
