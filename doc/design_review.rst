@@ -198,3 +198,79 @@ that reaches it where one exists. The design is not changed for them.
        stale value.
      - test=resets, from a random start state, with a rate write offered in the first cycle
        after release
+
+Revision B: cone-table lock
+---------------------------
+
+The plan of revision B, a metal-only change that adds the cone-table lock to
+release 1.0, was reviewed in the same way against the requirements and the
+documents, RTL, flow and check scripts of release 1.0. Cases were worked by
+reading. The order rules held in every case worked, among them a lock write and
+a cone write back to back and a lock write with a rate switch. E4 was found later,
+when release 1.0's testbench was run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The floorplan-rules check leaves every spare flop out of the scan flops. A chain file
+       that lists the lock flop fails its tree, membership and port items, and a chain file
+       without it fails the port item and the flush, where the walking one comes out one edge
+       late.
+     - serious
+     - The revision writes its own chain file. Its own checks read the revision's DEF, netlist
+       and chain file and count the lock flop as a core scan flop, while every other spare
+       stays off the chains. Release 1.0's checks read release 1.0's files.
+     - cone-lock-check-scan, cone-lock-check-floorplan and cone-lock-check-floorplan-bad,
+       cone-lock-scan-figures, and release 1.0's check-scan and check-floorplan
+   * - E2
+     - The frozen start was the routed database as the flow rebuilds it, which is the layout
+       before the ECO stage and fill. The released layout has 17 more cells, 4 resized cells
+       and the fill, so a base-layer check against that start either fails a correct change
+       or passes a layout that lacks cells of the masks.
+     - serious
+     - The start is release 1.0's final database. The change script stops unless its DEF
+       hashes to the released one (sha256 98f285a9), and runs no repair, resizing, antenna
+       repair or filler placement.
+     - the frozen check of the revision's sign-off configuration, the hash check in the
+       change script, and cone-lock-eco-bad, which starts from the database before fill and
+       must be refused
+   * - E3
+     - The integration notes gave chain 2 as 653 flops. A chip-level flush written from them
+       fails on the chain that holds the lock flop, on every revision B die.
+     - moderate
+     - The integration notes give the revision's chain lengths, and its hand-off folder holds
+       its own chain file, which the manifest lists.
+     - cone-lock-check-handoff (the chain file against the netlist) and cone-lock-check-scan
+       (the flush from that file)
+   * - E4
+     - Release 1.0's interface note says that bits of the control word above 2 are ignored, and
+       release 1.0's testbench writes them at random. On revision B such a host sets the lock by
+       chance and its later cone writes are dropped. Release 1.0's testbench failed in this way
+       on the patched RTL.
+     - moderate
+     - The revision's interface note says that a host must write bit 3 as 0 unless it means to
+       lock, and the integration notes repeat it. The patched testbench writes bit 3
+       deliberately in every control write.
+     - the patched testbench's control writes and its lock tests
+
+The lesser points were taken into the plan before the change was made:
+
+- The cut point for the cone-entry write enable is traced in the flat release
+  netlist, from the cone entries' load enables back, and recorded in the
+  revision's build. The shared write decode, which also enables control writes,
+  is never the cut, or a control write could not clear the lock.
+- The lock flop is reset by the core reset behind its synchronizer, on a leaf of
+  that tree, and takes the leaf of the ``scan_en`` tree nearest to it. A leaf
+  already at the fanout limit of 8 would take a spare buffer.
+- The lock flop joins a core chain (2 to 7), and the hold slack of its two chain
+  links and of its load path is reported with the revision's timing.
+- A host written for release 1.0 clears the lock with every K or rate write, since
+  every control write carries the lock bit. The interface and integration notes
+  say so.

@@ -64,14 +64,15 @@ cone-lock-check-xstate:
 
 # FLOORPLAN AND SCAN RULES
 # The change left the floorplan and the placement of every cell as they were, so the
-# floorplan and region items read release 1.0's exported DEFs (make check-floorplan
-# writes them). The placement and scan items read the revision's final DEF, the only
+# floorplan and region items read release 1.0's exported DEFs. The placement and scan items read the revision's final DEF, the only
 # one in which the lock flop is stitched into its chain.
 CONE_LOCK_FLOORPLAN := $(CONE_LOCK_CHECKS)/floorplan
 CONE_LOCK_BASE_DEFS := --floorplan-def build/floorplan_check/floorplan.def \
     --regions-def build/floorplan_check/global_place.def
 
-cone-lock-check-floorplan:
+# The DEF copies are those of the release's own floorplan check, exported here
+# where they are missing.
+cone-lock-check-floorplan: $(filter %.def,$(CONE_LOCK_BASE_DEFS))
 	lock=$$($(CONE_LOCK_FLOP_QUERY)); test -n "$$lock" || { echo "floorplan: FAIL, no lock flop in $(CONE_LOCK_REPORT)"; exit 1; }; \
 	for file in $(CONE_LOCK_DEF) $(filter %.def,$(CONE_LOCK_BASE_DEFS)); do \
 	  test -s $$file || { echo "floorplan: FAIL, missing $$file"; exit 1; }; \
@@ -88,7 +89,7 @@ cone-lock-check-floorplan:
 CONE_LOCK_BAD_RELEASE_CHAINS := scan-master scan-membership scan-ports
 CONE_LOCK_BAD_UNNAMED := scan-membership scan-ports scan-trees
 
-cone-lock-check-floorplan-bad:
+cone-lock-check-floorplan-bad: $(filter %.def,$(CONE_LOCK_BASE_DEFS))
 	lock=$$($(CONE_LOCK_FLOP_QUERY)); test -n "$$lock" || { echo "floorplan bad: FAIL, no lock flop in $(CONE_LOCK_REPORT)"; exit 1; }; \
 	mkdir -p $(CONE_LOCK_FLOORPLAN)/bad; \
 	failed=0; \

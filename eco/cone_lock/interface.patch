@@ -1,6 +1,5 @@
-diff -ru a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-25 11:06:47.313418101 +0000
++++ b/doc/interface.rst	2026-12-25 11:06:47.473677512 +0000
 @@ -8,6 +8,10 @@
  wherever two requests can meet on one address or resource. The internal design
  is in the specification.
@@ -27,7 +26,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  ====== =========== ============================================================
  bits   field       meaning
-@@ -144,6 +149,23 @@
+@@ -144,6 +149,25 @@
  Registers cannot be read back. ``rst_core_n`` sets them to their reset values,
  and ``rst_bx_n`` leaves them as they are.
  
@@ -44,14 +43,16 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +
 +Every control write carries the lock bit. A host written for the first release,
 +which writes bit 3 as 0, therefore sees that release's behaviour, and it clears
-+the lock whenever it writes K or the rate bit. A host that uses the lock must
++the lock whenever it writes K or the rate bit. Release 1.0 ignored every bit of
++the control word above 2, so a host that wrote them at random must be changed
++to write bit 3 as 0, or it locks the table by chance. A host that uses the lock must
 +set bit 3 in every control write for as long as the table is to stay locked.
 +Writes to addresses 33 to 63 are ignored whether the lock is set or not.
 +
  Region result
  -------------
  
-@@ -202,6 +224,23 @@
+@@ -202,6 +226,23 @@
                                                 the queues are
  control write (K) and requests in flight       K is taken with each request, so only later requests
                                                 use the new K
@@ -75,7 +76,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  two requests for the same crossing or bank     independent, each gets its full result
  one stub inside several windows                it goes to every region whose cone holds it
  request and the intake write of its crossing   requests must name crossings old enough (see `Request
-@@ -273,8 +312,9 @@
+@@ -273,8 +314,9 @@
  ``rst_bx_n``   4 clk_bx     intake stops writing. Crossing counter cleared.
                              Writes resume at the first ``stub_bc0`` after release.
  ``rst_core_n`` 8 clk_lr     packet, queue, engine and output state cleared,
