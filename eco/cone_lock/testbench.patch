@@ -1,15 +1,29 @@
 diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 --- a/tb/ssu_tb.sv
 +++ b/tb/ssu_tb.sv
-@@ -358,6 +358,7 @@
+@@ -307,6 +307,7 @@
+   longint     last_bx_reset_edge = -1;
+   longint     bx_assert_delay_ps = 0;
+   longint     bx_length_ps = 0;
++  longint     bx_release_ps = 0;
+   int         hit_checks = 0;
+ 
+   initial begin : crossing_side
+@@ -358,11 +359,13 @@
            begin
              #(ps(bx_assert_delay_ps));
              rst_bx_n = 1'b0;
-+            if (model.locked) locked_bx_resets++;
++            if (lock_at_bx_reset) crossing_reset_locked();
              model.crossing_reset();
              last_bx_reset_edge = bx_edges;
              bx_resets_done++;
-@@ -381,6 +382,9 @@
+             #(ps(bx_length_ps));
+             rst_bx_n = 1'b1;
++            bx_release_ps = now_ps();
+           end
+         join_none
+       end
+@@ -381,6 +384,9 @@
      bit        probe;         // age probe, offered only into a free place
      int        probe_age;
      bit        keep_rate;     // control write that takes the rate in force at its offer
@@ -19,7 +33,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
    } item_t;
  
    typedef struct {
-@@ -463,6 +467,20 @@
+@@ -463,6 +469,27 @@
    int     free_streak = 0;
    longint probe_offer_sample = 0;
  
@@ -31,16 +45,23 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 +  int     cone_writes_taken = 0;
 +  int     cone_writes_dropped = 0;
 +  int     lock_visible = 0;          // regions that an unlocked table would change
++  bit     lock_at_core_reset = 1'b0; // the next core reset must find the lock set
++  bit     lock_at_bx_reset = 1'b0;
 +  int     locked_core_resets = 0;
 +  int     locked_bx_resets = 0;
 +  bit [23:0] unlocked_cone [CONE_ENTRIES];
++  bit [23:0] other_cone [CONE_ENTRIES];
++  bit     other_locked = 1'b0;
++  string  other_case = "";
++  int     other_visible = 0;         // regions that the other table would change
 +  longint marked_edges [int];
 +  int     marked_in_flight [int];    // regions outstanding when the marked packet was taken
++  localparam int MARK_CORE_RELEASE = 100;
 +
    // measurements
    int     stream_active = 0;
    int     stream_offer_gaps = 0;
-@@ -501,7 +519,9 @@
+@@ -501,7 +528,9 @@
      longint count;
      longint serial;
      bit     orbit_last;
@@ -50,38 +71,69 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      if (!item.pick && !item.probe && item.serial < 0) return 1;
      edge_ps = next_edge_ps();
      count = bx_count_at(edge_ps);
-@@ -552,6 +572,30 @@
+@@ -552,6 +581,61 @@
      return 0;
    endfunction
  
 +  // LOCK ACCOUNTING
-+  // A second table takes every cone write, as a block without the lock would.
++  // Two more tables take the cone writes. One takes them all, as a block
++  // without the lock would. The other starts at a reset with the lock set, as
++  // the table of a block whose reset did the wrong thing to the lock, and a
++  // run fails when no request after that reset could tell the two apart.
 +  function automatic void count_write(bit [31:0] packet);
 +    int address;
 +    address = int'(packet[29:24]);
 +    if (address < CONE_ENTRIES) begin
 +      unlocked_cone[address] = packet[23:0];
++      if (!other_locked) other_cone[address] = packet[23:0];
 +      if (model.locked) cone_writes_dropped++;
 +      else cone_writes_taken++;
-+    end else if (address == CONTROL_ADDRESS && packet[3]) begin
-+      lock_writes++;
++    end else if (address == CONTROL_ADDRESS) begin
++      other_locked = packet[3];
++      if (packet[3]) lock_writes++;
 +    end
 +  endfunction
 +
-+  function automatic void lock_effect(region_entry_t entry);
-+    bit [23:0] unlocked;
-+    region_t   result;
-+    unlocked = unlocked_cone[entry.request[23:19]];
-+    if (unlocked == model.cone[entry.request[23:19]]) return;
-+    result = region_result(entry.request, unlocked, entry.result.k,
++  function automatic bit changes_result(region_entry_t entry, bit [23:0] cone);
++    region_t result;
++    if (cone == model.cone[entry.request[23:19]]) return 0;
++    result = region_result(entry.request, cone, entry.result.k,
 +                           model.map_rows[entry.row_this], model.map_rows[entry.row_next]);
-+    if (result.words != entry.result.words) lock_visible++;
++    return result.words != entry.result.words;
++  endfunction
++
++  function automatic void lock_effect(region_entry_t entry);
++    if (changes_result(entry, unlocked_cone[entry.request[23:19]])) lock_visible++;
++    if (other_case != "" && changes_result(entry, other_cone[entry.request[23:19]])) other_visible++;
++  endfunction
++
++  function automatic void judge_other();
++    if (other_case == "") return;
++    $display("INFO %0d regions after the %s would show a wrong lock", other_visible, other_case);
++    if (other_visible == 0) fail($sformatf("bench: no region after the %s would show a wrong lock", other_case));
++    other_case = "";
++  endfunction
++
++  function automatic void start_other(string what, bit locked);
++    judge_other();
++    other_cone = model.cone;
++    other_locked = locked;
++    other_visible = 0;
++    other_case = what;
++  endfunction
++
++  // A crossing reset must leave the lock set, so the other table clears it.
++  function automatic void crossing_reset_locked();
++    lock_at_bx_reset = 1'b0;
++    if (!model.locked) fail("bench: the lock was not set at the crossing reset");
++    locked_bx_resets++;
++    start_other("crossing reset", 1'b0);
 +  endfunction
 +
    // ACCEPTANCE
    function automatic void accept_packet(longint edge_ps, longint edge_number);
      item_t item;
-@@ -559,6 +603,10 @@
+@@ -559,6 +643,16 @@
      pkt_pending = 1'b0;
      packets_taken++;
      offer_idle_cycles = 0;
@@ -89,10 +141,16 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 +      marked_edges[item.mark] = edge_number;
 +      marked_in_flight[item.mark] = expected.size();
 +    end
++    if (item.mark == MARK_CORE_RELEASE)
++      $display("INFO cone write behind the core reset taken at clk_hr edge %0d after the release",
++               edge_number - core_edges_at(1'b0, release_ps));
++    if (item.after_bx_release)
++      $display("INFO cone write behind the crossing reset taken at core edge %0d after the release",
++               edge_number - core_edges_at(on_lr, bx_release_ps));
      case (packet_kind(item.packet))
        PACKET_REQUEST: begin
          region_entry_t entry;
-@@ -603,12 +651,14 @@
+@@ -603,12 +697,14 @@
            if (last_bx_reset_edge >= 0 && item.serial < last_bx_reset_edge && bx_count_at(edge_ps) > last_bx_reset_edge)
              requests_over_bx_reset++;
          end
@@ -107,22 +165,26 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
          changed = model.write_register(item.packet);
          last_rate_write_sample = changed ? samples : last_rate_write_sample;
          if (changed) begin
-@@ -771,7 +821,14 @@
+@@ -769,9 +865,18 @@
+     join_none
+   endtask
  
++  // A core reset must clear the lock, so the other table keeps it.
    function automatic void core_reset_seen();
      core_reset_flag = 1'b0;
-+    if (model.locked) locked_core_resets++;
++    judge_other();
++    if (lock_at_core_reset) begin
++      if (!model.locked) fail("bench: the lock was not set at the core reset");
++      locked_core_resets++;
++    end
      model.core_reset();
 +    foreach (unlocked_cone[entry]) unlocked_cone[entry] = '0;
-+
-+    // A control write on the port took its rate and lock before the reset,
-+    // so it takes them again from the reset values.
-+    if (pkt_pending && current_item.keep_rate) current_item.packet[2] = model.rate_lr;
-+    if (pkt_pending && current_item.keep_lock) current_item.packet[3] = model.locked;
++    if (lock_at_core_reset) start_other("core reset", 1'b1);
++    lock_at_core_reset = 1'b0;
      expected.delete();
      hold_active = 1'b0;
      hold_fresh = 1'b0;
-@@ -952,6 +1009,9 @@
+@@ -952,6 +1057,9 @@
      item.probe = 1'b0;
      item.probe_age = AGE_MAX;
      item.keep_rate = 1'b0;
@@ -132,7 +194,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      return item;
    endfunction
  
-@@ -990,13 +1050,37 @@
+@@ -990,13 +1098,37 @@
      push_packet(make_write(address, data), gap);
    endfunction
  
@@ -172,17 +234,17 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
    endfunction
  
    function automatic bit [23:0] random_cone();
-@@ -1015,6 +1099,54 @@
+@@ -1015,6 +1147,56 @@
      until_idle();
    endtask
  
 +  // LOCK AROUND RESETS
-+  // A lock write goes out a few crossings ahead of a crossing reset, ahead of
-+  // queued requests that may wait for a crossing old enough, and the control
-+  // writes behind it keep the lock until the reset asserts. A cone write
-+  // then goes in while rst_bx_n is low, and a second one with requests for its
-+  // entry as soon as it is high again. Both go ahead of the queued packets,
-+  // behind the one on the port.
++  // A lock write goes out a few crossings ahead of a reset, ahead of queued
++  // requests that may wait for a crossing old enough, and the control writes
++  // behind it keep the lock until the reset asserts. At a crossing reset a
++  // cone write then goes in while rst_bx_n is low, and a second one with
++  // requests for its entry as soon as it is high again. Both go ahead of the
++  // queued packets, behind the one on the port.
 +  bit watch_bx = 1'b0;
 +  bit bx_low_seen = 1'b0;
 +
@@ -219,15 +281,17 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 +    pkt_pending = 1'b0;
 +    entry = random_range(0, 31);
 +    push_write(entry, make_cone(random_range(-256, 255), 255, random_range(-8, 7), 7));
++    mark_last(MARK_CORE_RELEASE);
 +    for (int index = 0; index < 3; index++) push_request(random_range(0, 2047), entry, 0, 0, AGE_MIN + 2, 120);
 +    foreach (waiting[index]) send_queue.push_back(waiting[index]);
++    lock_at_core_reset = 1'b1;
 +    pulse_core_reset(8 * period_lr_ps, random_range(0, 2000));
 +  endtask
 +
    function automatic void push_random_item(int rate_percent);
      int pick;
      int gap;
-@@ -1029,13 +1161,13 @@
+@@ -1029,13 +1211,13 @@
      end else if (pick < 850) begin
        push_write(random_range(0, 31), random_cone(), gap);
      end else if (pick < 900) begin
@@ -243,7 +307,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      end else begin
        push_request(random_range(0, 2047), random_range(0, 31), gap);
      end
-@@ -1045,6 +1177,7 @@
+@@ -1045,6 +1227,7 @@
      int pushed;
      pushed = 0;
      while (pushed < count) begin
@@ -251,7 +315,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
        if (send_queue.size() < 3) begin
          push_random_item(rate_percent);
          pushed++;
-@@ -1163,6 +1296,31 @@
+@@ -1163,6 +1346,31 @@
        fail($sformatf("model: signed case gives %h %h", result.words[0], result.words[1]));
    endfunction
  
@@ -283,7 +347,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
    localparam int E_ONE = 0;        // offset 0, half-width 50
    localparam int E_TWO = 1;        // offset 0, half-width 100
    localparam int E_SIGNED = 2;     // offset +255, half-width 255, predicted bend -8
-@@ -1172,9 +1330,156 @@
+@@ -1172,9 +1380,156 @@
    localparam int E_SWAP = 7;       // rewritten between two requests
    localparam int E_RANK = 8;       // half-width 255, predicted bend 1
    localparam int E_LAST = 9;       // offset 0, half-width 60, bend width 7
@@ -440,7 +504,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
    function automatic void plant_directed();
      longint p;
      p = first_bc0 + 4;
-@@ -1233,12 +1538,16 @@
+@@ -1233,12 +1588,16 @@
      planted[p + 24] = lanes8(make_stub(1010, 0), make_stub(1500, 0));
      planted[p + 25] = lanes8(make_stub(1400, 0), make_stub(1401, -7), make_stub(1402, 7), make_stub(1100, 7),
                               make_stub(900, 7));
@@ -457,7 +521,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      startup();
  
      // configuration while the map fills
-@@ -1356,6 +1665,8 @@
+@@ -1356,6 +1715,8 @@
      end
      until_idle();
      framer_mode = FRAMER_HIGH;
@@ -466,7 +530,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
    endtask
  
    // RANDOM TEST
-@@ -1369,6 +1680,9 @@
+@@ -1369,6 +1730,9 @@
      framer_mode = FRAMER_RANDOM;
      framer_low_percent = 12;
      hold_random_old = 1'b1;
@@ -476,7 +540,7 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      for (int phase = 0; phase < 4; phase++) begin
        framer_low_percent = (phase % 2 == 0) ? 6 : 20;
        random_traffic(300, 4);
-@@ -1416,17 +1730,27 @@
+@@ -1416,17 +1780,30 @@
      wait_for_map();
      framer_mode = FRAMER_RANDOM;
      framer_low_percent = 8;
@@ -495,19 +559,22 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 +    lock_percent = lock_percent_run;
      reconfigure();
      random_traffic(80, 0);
++    judge_other();
  
 -    // crossing reset alone
 +    // crossing reset alone, with the lock set
 +    until_crossing(reset_bx_alone - 8);
 +    lock_before_reset();
++    lock_at_bx_reset = 1'b1;
      until_crossing(reset_bx_alone - 2);
 +    watch_bx = 1'b1;
      random_traffic(200, 0);
 +    watch_bx = 1'b0;
++    judge_other();
  
      // both together
      while (bx_edges < reset_bx_both) begin
-@@ -1457,7 +1781,7 @@
+@@ -1457,7 +1834,7 @@
            until_idle();
          end
          for (int index = 0; index < 4; index++) push_request(random_range(0, 2047), random_range(0, 31));
@@ -516,16 +583,16 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
          for (int index = 0; index < 4; index++) push_request(random_range(0, 2047), random_range(0, 31));
          write_sample = last_rate_write_sample;
          for (int wait_cycles = 0; last_rate_write_sample == write_sample; wait_cycles++) begin
-@@ -1472,6 +1796,8 @@
+@@ -1472,6 +1849,8 @@
        end
      end
      if (resets_in_hold < HOLD_EDGES) fail($sformatf("bench: only %0d core resets inside a rate switch hold", resets_in_hold));
-+    if (locked_core_resets == 0 || locked_bx_resets == 0)
-+      fail($sformatf("bench: the lock was set at %0d core resets and %0d crossing resets", locked_core_resets, locked_bx_resets));
++    if (locked_core_resets != 1 || locked_bx_resets != 1)
++      fail($sformatf("bench: %0d core resets and %0d crossing resets with the lock set", locked_core_resets, locked_bx_resets));
      $display("INFO %0d core resets inside a rate switch hold", resets_in_hold);
  
      run_test_mode();
-@@ -1636,11 +1962,19 @@
+@@ -1636,11 +2015,22 @@
      wait_for_map();
      framer_mode = FRAMER_RANDOM;
      framer_low_percent = 8;
@@ -533,19 +600,22 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
 +    lock_percent_run = 40;
 +    lock_percent = lock_percent_run;
      while (bx_resets_done < bx_resets.size() || bx_edges < last_bx_reset_edge + 120) begin
-+      if (bx_reset_next < bx_resets.size() && bx_edges + 10 >= bx_resets[bx_reset_next].after_edge && lock_percent > 0)
++      if (!lock_at_bx_reset && bx_reset_next < bx_resets.size() && bx_edges + 10 >= bx_resets[bx_reset_next].after_edge) begin
 +        lock_before_reset();
++        lock_at_bx_reset = 1'b1;
++      end
 +      watch_bx_reset();
        if (send_queue.size() < 3) push_random_item(0);
        next_cycle();
      end
      framer_mode = FRAMER_HIGH;
-+    if (locked_bx_resets < bx_resets.size())
++    judge_other();
++    if (locked_bx_resets != bx_resets.size())
 +      fail($sformatf("bench: the lock was set at %0d of %0d crossing resets", locked_bx_resets, bx_resets.size()));
    endtask
  
    // RATE SWITCH TEST
-@@ -1653,9 +1987,12 @@
+@@ -1653,9 +2043,12 @@
      hold_random_old = 1'b1;
      framer_mode = FRAMER_RANDOM;
      framer_low_percent = 8;
@@ -559,13 +629,17 @@ diff -ru a/tb/ssu_tb.sv b/tb/ssu_tb.sv
      end
      random_traffic(40, 0);
      framer_mode = FRAMER_HIGH;
-@@ -1991,7 +2328,12 @@
+@@ -1987,11 +2380,16 @@
+     framer_mode = FRAMER_HIGH;
+     cycles(40);
+     if (expected.size() != 0) fail($sformatf("%0d regions never finished", expected.size()));
++    judge_other();
+     $display("INFO %0d packets, %0d requests, %0d regions checked, %0d with tag only, %0d words checked, %0d hit_out checks",
               packets_taken, requests_taken, regions_checked, regions_unchecked, words_checked, hit_checks);
      $display("INFO %0d rate switches, %0d core resets, %0d crossing resets, %0d requests across a crossing reset",
               rate_switches, core_resets, bx_resets_done, requests_over_bx_reset);
 +    $display("INFO %0d lock writes, %0d cone writes taken, %0d dropped under the lock, %0d regions changed by the lock",
 +             lock_writes, cone_writes_taken, cone_writes_dropped, lock_visible);
-+    $display("INFO the lock was set at %0d core resets and %0d crossing resets", locked_core_resets, locked_bx_resets);
      if (regions_checked == 0) fail("no region was checked");
 +    if (lock_run && (cone_writes_dropped == 0 || lock_visible == 0))
 +      fail($sformatf("bench: %0d cone writes dropped and %0d regions changed by the lock", cone_writes_dropped, lock_visible));
