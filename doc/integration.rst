@@ -9,7 +9,8 @@ clock and time the block.
 
 Figures that come from a layout name it. They come from the release run r08,
 in which a clean checkout of commit 71ece41 ran ``make signoff``. Its layout is
-the same as that of run r07 (DEF sha256 98f285a9).
+the same as that of run r07 (DEF sha256 98f285a9), and release 1.1 (run r09)
+rebuilt it bit for bit. Revision B has a section of its own at the end.
 
 Outline
 -------
@@ -369,11 +370,11 @@ clock source latency              none, clocks start at the pins          adds i
 
 The block's own paths from a clock pin to its registers are in its timing views.
 The chip top times the interfaces in modes ``hr`` and ``lr`` with ``test_mode``
-and ``scan_en`` held at 0, and the scan ports in mode ``shift``. The Liberty
-views are written from mode ``hr``, and their core ports are timed against
-``clk_hr`` only. In ``lr`` the latency at the port registers is within 9 ps of
-that in ``hr`` (see Clocks) and the period is twice as long, so the chip top
-times ``lr`` with the same arcs and the SDC of that mode.
+and ``scan_en`` held at 0, and the scan ports in mode ``shift``. There is one
+Liberty view for each mode and corner. The core ports of a mode's view are
+related to that mode's core clock (``clk_hr`` in ``hr``, ``clk_lr`` in ``lr``,
+``clk_scan`` in ``shift``), so the chip top must time each mode with that mode's
+views and SDC.
 
 Scan
 ----
@@ -416,19 +417,21 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/ssu/handoff, running the flow
 from synthesis to the routed layout where needed, and ``make signoff`` runs the
-full sign-off on the same layout. The folder of the release is that of run r08.
-Its manifest.csv lists every file with its size, sha256, the command that made
-it, the commit (71ece41, clean tree) and the layout it rests on, and the chip top
-should check the files against it before use.
+full sign-off on the same layout. The folder handed off with release 1.1 is that
+of run r09, made from the same layout as run r08 with the views below. Its
+manifest.csv lists every file with its size, sha256, the command that made it,
+the commit (clean tree) and the layout it rests on, and the chip top should
+check the files against it before use.
 
 ==================== ================================================================
 file                 contents
 ==================== ================================================================
 ssu.gds              full layout, merged with the standard-cell and SRAM layouts
 ssu.lef              abstract with pins, the TopMetal1 supply stripes and obstructions
-ssu_CORNER.lib       timing abstract of mode ``hr``, one per corner (``slow`` 1.08 V
-                     125 C, ``typ`` 1.2 V 25 C, ``fast`` 1.32 V -40 C), drivers on
-                     the ports left out
+ssu_MODE_CORNER.lib  timing abstract, one per mode (``hr``, ``lr``, ``shift``) and
+                     corner (``slow`` 1.08 V 125 C, ``typ`` 1.2 V 25 C, ``fast``
+                     1.32 V -40 C), each written in a session with that corner
+                     alone, drivers on the ports left out
 ssu.v                netlist for timing and equivalence, fill cells left out, tie
                      cells and antenna diodes kept
 ssu_physical.v       netlist of every instance with its supply pins, fill cells
@@ -437,13 +440,75 @@ ssu_CORNER.spef      extracted parasitics, one per corner
 ssu_MODE.sdc         constraints of one mode (``hr``, ``lr``, ``shift``), with the
                      port budgets against this layout's clock arrivals
 ssu_pins.csv         edge, layer and position of every signal pin
+ssu_scan_chains.txt  every chain's flops from scan input to scan output
 ssu_timing.txt       setup and hold per mode and corner, port budgets, clock
                      latency at the core port registers
-manifest.csv         size, sha256, command, commit and source of the 15 views
+manifest.csv         size, sha256, command, commit and source of the 22 views
 ==================== ================================================================
 
-The Liberty views are of mode ``hr`` (see Port budgets, drivers and loads for
-``lr``). The source constraints are in constraints/. The SPEF and Liberty views
+The source constraints are in constraints/. The SPEF and Liberty views
 come from the PDK flow's one set of extraction rules, the same at every corner,
 so their figures are estimates. The sign-off scales that extraction to maximum
 and minimum RC for its own timing.
+
+Revision B
+----------
+
+Revision B (``ssu_cone_lock``) is release 1.0 with a lock on the cone table,
+made as a metal-only change. Its base layers, pins, pin order, outline, clock
+tree and top metals are those of release 1.0, so a chip whose masks hold release
+1.0's base layers takes revision B by new metal masks alone. The figures below
+come from run r09.
+
+Bit 3 of the control word (address 32) is the lock. While it is 1, writes to the
+cone entries are taken and dropped, and control writes still set K, the rate bit
+and the lock itself (LEIPZIG-SSU interface, section Cone-table lock). The chip's
+host must know three things:
+
+* Every control write carries the lock bit. A host written for release 1.0, which
+  writes bit 3 as 0, sees release 1.0, and it clears the lock whenever it writes K
+  or the rate bit. To keep the table locked, every control write must set bit 3.
+* Release 1.0 ignored the control bits above 2. A host that wrote them at random
+  must write bit 3 as 0 unless it means to lock.
+* ``rst_core_n`` clears the lock and ``rst_bx_n`` leaves it.
+
+The lock flop joins scan chain 2, which is one flop longer than in release 1.0.
+A chip-level flush or pattern set must take the chain lengths from the revision's
+chain file, ``ssu_scan_chains.txt`` of its hand-off folder:
+
+===== ============= ============
+chain release 1.0   revision B
+===== ============= ============
+0     330           330
+1     331           331
+2     653           654
+3     654           654
+4     654           654
+5     653           653
+6     654           654
+7     654           654
+===== ============= ============
+
+That puts 4,584 of the revision's 4,598 design flops on a chain.
+
+``make cone-lock-handoff`` writes the revision's views into
+build/cone_lock/handoff, the same 22 views as release 1.0's, made from the
+revision's final database, with its own chain file and manifest. Against release
+1.0's folder:
+
+======================= =============================================================
+view                    change
+======================= =============================================================
+``ssu_pins.csv``,       unchanged, byte for byte
+SDC of every mode
+``ssu.lef``             same pins and outline; the Metal1 to Metal4 obstructions over
+                        the packet receiver follow the new wires
+``ssu.v``,              four spare cells near the packet receiver are reconnected,
+``ssu_physical.v``      and the nets ``u_pkt_rx.lock_q``, ``u_pkt_rx.lock_next``,
+                        ``u_pkt_rx.cone_write`` and ``u_pkt_rx.cone_write_n`` are new
+Liberty views           the arcs of ``pkt_ready`` are up to 5.4 ps later at the slow
+                        corner, and those of ``pkt_data`` and ``pkt_valid`` move by
+                        2.5 ps or less
+SPEF, GDS               the 14 rerouted nets
+``ssu_scan_chains.txt`` chain 2 holds the lock flop
+======================= =============================================================

@@ -1,5 +1,5 @@
 r07: fixed outline, spare cells, ECO stage and the thin margins
-=============================================================
+===============================================================
 
 The layout of r06 was rebuilt with the outline fixed at the 52% derivation, spare
 cells, a scripted ECO stage on the routed database and a clock tree of matched

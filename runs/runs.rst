@@ -27,6 +27,7 @@ own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
 +0.880 ns, r06 +0.871 ns, r07 and r08 +0.929 ns), hold the worst over all modes
 at the fast corner. From r07 on the layout holds the 374 spare cells.
 
-Two records belong to no single run: the hand-off read-back
+Three records belong to no single run: the hand-off read-back
 (`handoff_readback.rst <handoff_readback.rst>`_) and the analyses for the chip top
-(`analyses.rst <analyses.rst>`_), both on the release layout.
+(`analyses.rst <analyses.rst>`_), both on the release layout, and the analysis of
+the root buffer trial of r07 (`root_buffer_trial.rst <root_buffer_trial.rst>`_).
