@@ -1,70 +1,100 @@
 Hand-off read-back
 ==================
 
-The hand-off folder of ``ssu`` is that of the release run r08 (commit 71ece41).
-``make signoff`` in a clean checkout of that commit built it from the routed
-layout with ``make handoff`` and read it back with ``make check-handoff``, in
-sessions of their own, the way the chip top will read it. The layout read:
+Release 1.1 has two hand-off folders: build/ssu/handoff, release 1.0's layout,
+and build/cone_lock/handoff, revision B's. Both are those of run r09 (commit
+34ec095). ``make signoff`` in a clean checkout of that commit built them from
+the final layouts with ``make handoff`` and ``make cone-lock-handoff`` and read
+them back with ``make check-handoff`` and ``make cone-lock-check-handoff``, each
+step in a session of its own, the way the chip top will read them. The layouts
+read:
 
-========================= ==================================================================
-file                      sha256
-========================= ==================================================================
-build/ssu/final.odb       d6a2d685a6160d8c3ff08401d0e9a8963493b4ebf12a782f967858435ae764ef
-build/ssu/final/ssu.def   98f285a9d68f9743366090fc46011414611d54e43c530c38d734bb9720f759c2
-build/ssu/final/ssu.gds   40a53b00a220ada218087e7a61b5655acb91763769e8484f16697cc741816df6
-build/ssu/final/ssu.v     ffef09790a6e2822a29f61a04b800bbb9226ccfbd360be5c8b14fa6308cd9af5
-========================= ==================================================================
+=============================== ================================================================
+file                            sha256
+=============================== ================================================================
+build/ssu/final.odb             d6a2d685a6160d8c3ff08401d0e9a8963493b4ebf12a782f967858435ae764ef
+build/ssu/final/ssu.def         98f285a9d68f9743366090fc46011414611d54e43c530c38d734bb9720f759c2
+build/ssu/final/ssu.gds         02bb4ef098217e03e18fdf222b704e573648de04cb6eb3156f144fedf4eb13eb
+build/ssu/final/ssu.v           ffef09790a6e2822a29f61a04b800bbb9226ccfbd360be5c8b14fa6308cd9af5
+build/cone_lock/final.odb       4e43a49e3d150f0d51bc3861f302341b188a757cac8c364a6b73769dc633e63a
+build/cone_lock/final/ssu.def   227ef2b641cc8a718f4ba33851bc5d7522cb2cbed71fdbb2bfbeba1ae9159301
+build/cone_lock/final/ssu.gds   1425f0dfe1031784e46a93937af62ed7465cd0ffff8c69ee606a14f50c548a9c
+build/cone_lock/final/ssu.v     9f83d1661f5b91c7f1913ee48284593050a18f4fc34adf20cb35e66285a9506e
+=============================== ================================================================
 
-The DEF is the layout of run r07. The manifest (build/ssu/handoff/manifest.csv)
-lists 15 views, every one made at commit 71ece4175f71 from a clean tree:
+Release 1.0's DEF, database and netlist are those of runs r07 and r08; its GDS
+now carries no write time. Each manifest (manifest.csv in each folder) lists 22
+views, every one made at commit 34ec095dd508 from a clean tree. Their sha256,
+first 16 digits, where "same" marks a view of revision B equal to release 1.0's:
 
-============== ==================================================================
-view           sha256
-============== ==================================================================
-ssu.gds        40a53b00a220ada218087e7a61b5655acb91763769e8484f16697cc741816df6
-ssu.lef        9899d8a070a8c01c2d73cb30193e5d0a9b8e68c161a05a8ef87761c93cbc92ac
-ssu.v          ffef09790a6e2822a29f61a04b800bbb9226ccfbd360be5c8b14fa6308cd9af5
-ssu_physical.v a008ec50ce9458e303a395c407ca41e3c654f048c5037fc998b807ce52b54ebe
-ssu_slow.lib   91fc8d5c74df72585e1614cdf90d7b3748e1bb7fa272124947d814ab255dc0ae
-ssu_typ.lib    032ddd0da5195f7de6f21d40c520fba5ef145e1ea69d1649834b90a65001637f
-ssu_fast.lib   5d9ed8a7c7066bca68edded172ebb278853c2b1a74c62d3fa7eb83bc9077942c
-ssu_slow.spef  be5a2bcca1703af2f081f09ac524f134088196c749a538762b303b2fdda5e764
-ssu_typ.spef   6c3428ef43cefc11c4775dc006a00302b2ca0f6453a65cf742bbfb0b4a3c05aa
-ssu_fast.spef  5dec249a2146dc36b98d72f8cc99a8332a220b8c291b97e10564fb7df8ddc401
-ssu_hr.sdc     3ec1e658663cf77aa42821fcfa123ba42dda9b0bbdbf53b3e4edeb53ab6cb386
-ssu_lr.sdc     6e2cd73e462871bb49d7d7b32a8df1fd66abf70028da5b5705b7c179a236574e
-ssu_shift.sdc  240067d9cd535cf9ab6f16f1153321942a776e48c08f9203ea28c86b8ec59bf5
-ssu_pins.csv   71de3035ce1d8d7ff241fc2f5c2a86aca42c474bb1acd434fcfbf0f38c831509
-ssu_timing.txt b50c6c5a4b94b72d6971e784a349231258e658ddf4392b01e12a829d3bcf5593
-============== ==================================================================
+=================== ================ ================
+view                release 1.0      revision B
+=================== ================ ================
+ssu.gds             02bb4ef098217e03 1425f0dfe1031784
+ssu.lef             9899d8a070a8c01c a383e1281188c220
+ssu.v               ffef09790a6e2822 9f83d1661f5b91c7
+ssu_physical.v      a008ec50ce9458e3 367ee24c9732bbbe
+ssu_hr_slow.lib     baaef470efab2553 a02c2fb181e42162
+ssu_hr_typ.lib      746e2141bcc366d9 68fd3b99b08d32ce
+ssu_hr_fast.lib     f55ce410f7ea8a1b e07d1f4dac8a4274
+ssu_lr_slow.lib     7f1d0ac9fb666c07 a4ce98b4213e795d
+ssu_lr_typ.lib      bedae977009aa50a 786338702af7f0b6
+ssu_lr_fast.lib     22a45ae480c710ce 7ca9782b9d006e84
+ssu_shift_slow.lib  0d6b22b0044e7992 2a71c8b942b621e7
+ssu_shift_typ.lib   0e1970faf1892dfa 428b37601b183d90
+ssu_shift_fast.lib  08b1b88fa6b2d3e8 32535d88e0c8f892
+ssu_slow.spef       be5a2bcca1703af2 7f10c605600c95ea
+ssu_typ.spef        6c3428ef43cefc11 fa015e4068dd5cf3
+ssu_fast.spef       5dec249a2146dc36 0a8c0d63e8ffd43e
+ssu_hr.sdc          3ec1e658663cf77a same
+ssu_lr.sdc          6e2cd73e462871bb same
+ssu_shift.sdc       240067d9cd535cf9 same
+ssu_pins.csv        71de3035ce1d8d7f same
+ssu_scan_chains.txt b8a9b9281c617ac0 e982767b08ff7465
+ssu_timing.txt      b50c6c5a4b94b72d 48f6f84bd481d026
+=================== ================ ================
+
+Against r08, release 1.0's LEF, netlists, SPEF, SDC, pin order and timing
+summary are unchanged. The GDS differs by the missing time stamp, the chain
+file is new, and the three Liberty views of mode ``hr`` (ssu_slow.lib,
+ssu_typ.lib and ssu_fast.lib in r08) are now nine, one for each mode and
+corner, each written in a session with one corner loaded. In revision B the pin
+order and the three SDC files are release 1.0's; the other views are made from
+its own database.
 
 Read-back
 ---------
 
-Each step runs in a session of its own, and the timing steps fail on any warning.
-The make log of r08 closes with ``readback of build/ssu/handoff: 8 passed, 0 failed``.
+The make log of r09 gives ``readback of build/ssu/handoff: 15 passed, 0
+failed`` and ``readback of build/cone_lock/handoff: 15 passed, 0 failed``. The
+timing steps fail on any warning. The counts are the same in both folders
+except where the table says:
 
-============= =============================== ======================================= ======================================= ======
+============= =============================== ======================================= ======================================= ========
 step          read                            compared                                counts                                  result
-============= =============================== ======================================= ======================================= ======
-manifest      manifest.csv, every file        size and sha256, every file listed      15 views, commit 71ece4175f71 (clean)   pass
+============= =============================== ======================================= ======================================= ========
+manifest      manifest.csv, every file        size and sha256, every file listed      22 views, commit 34ec095dd508 (clean)   pass
 gds           ssu.gds in KLayout, ssu.lef,    die box; each LEF pin rectangle covered die 1962.72 x 1232.28 um in both; 487   pass
               ssu_pins.csv                    by a top-cell pin shape on its layer;   pins, 641 of 641 rectangles, 487
                                               a label on each pin; no other pin       labels; 485 pins in the pin order
                                               shapes or labels; pin order on the pins
-blackbox      ssu.lef and ssu_CORNER.lib      pin names and directions; link of a     485 pins in both; 479 with paths, 477   pass at
-              under a top netlist             top netlist; clocks of ssu_hr.sdc;      ports with a delay in ssu_hr.sdc;       slow, typ,
-                                              a setup path through every pin with an  clk_scan, scan_en and test_mode have    fast
-                                              arc, a hold path through every port     no arc
-                                              with a delay in ssu_hr.sdc
-sdc           ssu.v, ssu_slow.spef and        no helper sourced or called, no         see below                               pass for
-              ssu_MODE.sdc, nothing else      warning, check_setup clean                                                      hr, lr,
-                                                                                                                              shift
-============= =============================== ======================================= ======================================= ======
+scan_chains   ssu_scan_chains.txt, ssu.v      each flop's scan input comes from the   8 chains; release 1.0: chain 2 of 653,  pass
+                                              flop before it in its chain             4,591 of 4,591 links; revision B:
+                                                                                      chain 2 of 654, 4,592 of 4,592 links
+blackbox\_    ssu.lef and ssu_MODE_CORNER.lib pin names and directions; link of a     485 pins in both; 76 of 76 core pins    pass,
+MODE_CORNER   under a top netlist, with       top netlist; each core pin related to   related to clk_hr, clk_lr or clk_scan   9 of 9
+              ssu_MODE.sdc                    that mode's core clock alone; a setup   alone; 477 of 477 ports with a delay
+                                              path through every pin with an arc, a   related only to their clocks; 479 pins
+                                              hold path through every port with a     with paths; no arc on clk_scan,
+                                              delay in ssu_MODE.sdc                   scan_en, test_mode (hr, lr) or on
+                                                                                      scan_en, test_mode (shift)
+sdc_MODE      ssu.v, ssu_slow.spef and        no helper sourced or called, no         see below                               pass,
+              ssu_MODE.sdc, nothing else      warning, check_setup clean                                                      3 of 3
+============= =============================== ======================================= ======================================= ========
 
 The written constraints give the same slack as the timing summary
 (ssu_timing.txt), which reads the source constraints with the sign-off's helper
-(slow corner, ns):
+(slow corner, ns). The figures are the same in both folders:
 
 ===== ===================== ================== ==================== =================
 mode  setup, hand-off SDC   setup, summary     hold, hand-off SDC   hold, summary
@@ -78,9 +108,10 @@ The differences of 1 ps come from the reference registers of the port budgets,
 which the hand-off SDC takes nearest the mean arrival over all three corners and
 the summary at each corner alone.
 
-Because the sign-off of r08 ran on the same DEF, the summary can be set against
+Because the sign-off of r09 ran on the same DEF, the summary can be set against
 it. The sign-off extracts the wires itself and scales them to maximum and minimum
-RC, where the hand-off views use the kit flow's one set of rules at every corner:
+RC, where the hand-off views use the kit flow's one set of rules at every corner
+(release 1.0's folder):
 
 ========================= ============== ==============
 figure (ns)               summary        sign-off
@@ -96,19 +127,26 @@ hold WNS, shift, fast     0.105          0.105
 Bad inputs
 ----------
 
-``make check-handoff-bad`` ran in a copy of the release checkout, on the same
-hand-off files, and not in the release checkout itself. It links the folder
-three times with one view spoilt. Each copy failed at the step that reads that
-view, and at the manifest, whose checksum no longer matched (``3 passed, 0
-failed``):
+``make check-handoff-bad`` and ``make cone-lock-check-handoff-bad`` ran in the
+checkout of r09 after its sign-off, on the same hand-off files, each case in a
+scratch folder (build/ssu/readback_bad, build/cone_lock/readback_bad) that links
+the folder with one view spoilt. Each case failed at the step that reads that
+view, and at the manifest, whose checksums no longer matched or which does not
+list the extra view (``6 passed, 0 failed`` for each folder). The first lines,
+from release 1.0's folder (revision B's give the same, with its own paths):
 
-==================== ========================================= ============= ================================================================================
-case                 spoilt view                               failed step   first line
-==================== ========================================= ============= ================================================================================
-lef_pin_moved        ssu.lef, clk_bx 2 um along the north edge gds           pin clk_bx: no Metal4 pin shape in the GDS covers (976.3,1231.56;976.5,1232.28)
-liberty_pin_renamed  ssu_slow.lib, frm_ready renamed           blackbox_slow pin frm_ready of the LEF is not in the Liberty
-sdc_with_helper      ssu_hr.sdc, sourcing the helper           sdc_hr        ssu_hr.sdc uses source
-==================== ========================================= ============= ================================================================================
+==================== ========================================== ================ ================================================================================
+case                 spoilt view                                failed step      first line
+==================== ========================================== ================ ================================================================================
+lef_pin_moved        ssu.lef, clk_bx 2 um along the north edge  gds              pin clk_bx: no Metal4 pin shape in the GDS covers (976.3,1231.56;976.5,1232.28)
+liberty_pin_renamed  ssu_hr_slow.lib, frm_ready renamed         blackbox_hr_slow pin frm_ready of the LEF is not in the Liberty
+hr_view_as_lr        ssu_lr_slow.lib: the hr view, renamed      blackbox_lr_slow core pin u_ssu/pkt_data[31] is related to {clk_hr} in ssu_lr_slow, not to clk_lr
+view_without_mode    an extra ssu_slow.lib (the hr view),       manifest         ssu_slow.lib is not in the manifest
+                     as in r08
+scan_flops_swapped   ssu_scan_chains.txt, flops 2 and 3         scan_chains      scan input of u_pkt_rx.packet_q[0]$_DFFE_PP_ (chain 2) comes from
+                     of chain 2 swapped                                          u_pkt_rx.packet_q[9]$_DFFE_PP_, not from u_cone_table.entry_q[561]$_DFFE_PN0P_
+sdc_with_helper      ssu_hr.sdc, sourcing the helper            sdc_hr           ssu_hr.sdc uses source
+==================== ========================================== ================ ================================================================================
 
 Wires of later scenes
 ---------------------
@@ -139,10 +177,11 @@ Not checked
   kit flow's one set of extraction rules, and the SRAM timing is that of its
   Liberty. They were set against the sign-off's worst slacks only, not path by
   path.
-* The Liberty views are of mode hr only. The timing view leaves out the
-  exceptions that end on the synchronizers' first stages, as the timing tool
-  warns when it writes the view, so it can be tighter there.
+* The timing views leave out the exceptions that end on the synchronizers' first
+  stages, as the timing tool warns when it writes them, so they can be tighter
+  there.
 * The read-back runs no DRC or LVS on the GDS, and does not compare the physical
-  netlist with it. The sign-off's own DRC and LVS of r08 passed on the same GDS.
+  netlist with it. The sign-off's own DRC and LVS of r09 passed on the same GDS
+  files, in each configuration.
 * The timing read-back ran in the flow's own timing tool. No other was tried,
   and the hand-off SDC was read at the slow corner only.

@@ -18,16 +18,20 @@ r05 routed, full sign-off (PASS)    2e788ab 0        0        +0.065    0       
 r06 routed, full sign-off (PASS)    658a962 0        0        +0.077    0        0     510,367    `r06 <r06_routed_clock_phase.rst>`_
 r07 routed, ECO, sign-off (PASS)    5b7aafb 0        0        +0.083    0        0     523,950    `r07 <r07_closure.rst>`_
 r08 release 1.0, clean checkout     71ece41 0        0        +0.083    0        0     523,950    `r08 <r08_release.rst>`_
+r09 release 1.1, revision B         34ec095 0        0        +0.083    0        0     523,950    `r09 <r09_release_1_1.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
 trial global route at placement. In r03 hold is before the repair at global
 route, at the fast corner. From r04 on the figures are the sign-off's, with its
 own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
-+0.880 ns, r06 +0.871 ns, r07 and r08 +0.929 ns), hold the worst over all modes
-at the fast corner. From r07 on the layout holds the 374 spare cells.
++0.880 ns, r06 +0.871 ns, r07 to r09 +0.929 ns), hold the worst over all modes
+at the fast corner. From r07 on the layout holds the 374 spare cells. In r09
+the figures are the same for release 1.0 and for revision B, which uses four of
+the spares.
 
-Three records belong to no single run: the hand-off read-back
-(`handoff_readback.rst <handoff_readback.rst>`_) and the analyses for the chip top
-(`analyses.rst <analyses.rst>`_), both on the release layout, and the analysis of
+Two records belong to no single run: the analyses for the chip top
+(`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
 the root buffer trial of r07 (`root_buffer_trial.rst <root_buffer_trial.rst>`_).
+The hand-off read-back (`handoff_readback.rst <handoff_readback.rst>`_) is that
+of r09 and covers the hand-off folders of both configurations.
