@@ -93,6 +93,7 @@ include tools/equiv.mk
 include tests/checks.mk
 include tests/floorplan/floorplan.mk
 include tests/gates/gates.mk
+include tests/antenna/antenna.mk
 include eco/cone_lock/cone_lock.mk
 include eco/cone_lock/checks.mk
 
@@ -111,7 +112,7 @@ function:
 SIGNOFF_OUT := build/signoff/ssu
 CONE_LOCK_SIGNOFF_OUT := build/signoff/ssu_cone_lock
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
-    check-clock-tree check-handoff check-gates
+    check-clock-tree check-handoff check-gates check-antenna-strict check-antenna-strict-bad
 ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
 CONE_LOCK_STEPS := cone-lock-eco-bad cone-lock-timing cone-lock-check-handoff cone-lock-own-checks cone-lock-picture
 

@@ -152,7 +152,7 @@ cone-lock-scan-figures:
 # Every check runs, and the target fails if any did.
 CONE_LOCK_OWN_CHECKS := cone-lock-check-floorplan cone-lock-check-floorplan-bad cone-lock-check-sram-inputs \
     cone-lock-scan-figures cone-lock-check-scan cone-lock-check-xstate cone-lock-check-clock-tree \
-    cone-lock-check-gates cone-lock-check-req8-routed
+    cone-lock-check-gates cone-lock-check-req8-routed cone-lock-check-antenna-strict
 
 cone-lock-own-checks:
 	@failed=0; \
