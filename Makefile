@@ -135,7 +135,7 @@ signoff: gds handoff equiv cone-lock-gds cone-lock-synth cone-lock-handoff
 # The function checks of release 1.0 and of revision B's patched design, the flow
 # through placement with its own checks, early sign-off of the placed layout and
 # equivalence of its netlist with the RTL.
-CI_STEPS := function cone-lock-function check-gates place early equiv check-floorplan check-scan check-sram-inputs
+CI_STEPS := function cone-lock-function check-gates check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \
