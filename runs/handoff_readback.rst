@@ -23,7 +23,9 @@ build/cone_lock/final/ssu.v     9f83d1661f5b91c7f1913ee48284593050a18f4fc34adf20
 =============================== ================================================================
 
 Release 1.0's DEF, database and netlist are those of runs r07 and r08; its GDS
-now carries no write time. Each manifest (manifest.csv in each folder) lists 22
+now carries no write time. The second build of r09, of commit 4c214f1 (release
+1.1), gave the same layout files and the same 22 views in each folder, byte for
+byte, and the same read-back counts; its manifests name that commit. Each manifest (manifest.csv in each folder) lists 22
 views, every one made at commit 34ec095dd508 from a clean tree. Their sha256,
 first 16 digits, where "same" marks a view of revision B equal to release 1.0's:
 
@@ -181,7 +183,8 @@ Not checked
   stages, as the timing tool warns when it writes them, so they can be tighter
   there.
 * The read-back runs no DRC or LVS on the GDS, and does not compare the physical
-  netlist with it. The sign-off's own DRC and LVS of r09 passed on the same GDS
-  files, in each configuration.
+  netlist with it. The hand-off GDS of each folder is, byte for byte, the file
+  on which the sign-off's DRC and LVS of r09 passed, and the strict antenna
+  check of r09 found no marker in it.
 * The timing read-back ran in the flow's own timing tool. No other was tried,
   and the hand-off SDC was read at the slow corner only.

@@ -1,34 +1,48 @@
 r09: release 1.1, revision B's cone-table lock on release 1.0
 ==============================================================
 
-Commit 34ec095 was cloned into an empty folder, with a plain empty build folder,
-and built and signed off in one step, then with the release bars:
+Two commits were each cloned into an empty folder, with a plain empty build
+folder, and built and signed off in one step, then with the release bars: first
+34ec095, then 4c214f1, which adds the strict antenna check to ``make signoff``
+and changes nothing that the build reads. Release 1.1 is commit 4c214f1.
 
 ::
 
-    make signoff                                         48 min 5 s
-    signoff run signoff/ssu.toml --release               7 min 11 s, out build/signoff/release
-    signoff run signoff/ssu_cone_lock.toml --release     8 min 0 s, out build/signoff/release_cone_lock
+                                                         34ec095      4c214f1
+    make signoff                                         48 min 5 s   72 min 5 s
+    signoff run signoff/ssu.toml --release               7 min 11 s   8 min 48 s
+    signoff run signoff/ssu_cone_lock.toml --release     8 min 0 s    9 min 15 s
+
+The release runs wrote to build/signoff/release and
+build/signoff/release_cone_lock. The second ``make signoff`` ran the strict
+antenna deck twice, about 9 minutes each, and shared the machine with a CI run
+for 6 minutes. Both runs gave the same final DEF and GDS files and the same 22
+hand-off views in each folder, byte for byte (sha256 compared file by file; the
+manifests differ only in the commit named).
 
 ``make signoff`` rebuilt release 1.0 from synthesis to GDS and its hand-off
 folder, then revision B on it, and ran the sign-off command, the own checks and
-the analyses on each:
+the analyses on each. From the log of 4c214f1:
 
 ::
 
     SIGNOFF PASS ssu: 30 passed; not applicable: frozen, rebuilt, levels, faults
     readback of build/ssu/handoff: 15 passed, 0 failed
+    antenna release_1_0: 19959472 polygons read, 31 rules, 0 markers (none)
+    antenna bad: 0 of 4 cases not as expected
     summary: 0 cells added, removed, resized or moved; 30 pin connections changed; 14 nets rerouted; layers changed: Metal1 Metal2 Metal3 Metal4
     readback of build/cone_lock/handoff: 15 passed, 0 failed
-    PASS  frozen       9 of 9 items passed, 195 s
+    PASS  frozen       9 of 9 items passed, 182 s
     SIGNOFF PASS ssu_cone_lock: 31 passed; not applicable: rebuilt, levels, faults
     cone lock bad start: refused, DEF sha256 667e7946ed4deba3ac1c0a75de717257d5a9c1bb426bae8774b50ec68f0aa6f5
-    cone lock checks: 0 of 9 failed
+    antenna revision_b: 19959598 polygons read, 31 rules, 0 markers (none)
+    cone lock checks: 0 of 10 failed
     signoff: 0 steps failed
 
-    real    48m5.413s
+    real    72m4.721s
 
-The release bars, which also compare the locked limits:
+The release bars, which also compare the locked limits (4c214f1; 34ec095 gave
+the same lines and figures):
 
 ::
 
@@ -41,7 +55,7 @@ The release bars, which also compare the locked limits:
 
     signoff/ssu_cone_lock.toml --release:
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  frozen       9 of 9 items passed, 172 s
+    PASS  frozen       9 of 9 items passed, 198 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
     figures: ... synth_cells=22389 ... setup_slack_ns=0.92888 hold_slack_ns=0.082689 timed_endpoints=31566 ...
@@ -175,6 +189,7 @@ cone-lock-check-gates               12 passed, each engine's gate closed 17.6%
 cone-lock-check-handoff             15 passed
 cone-lock-eco-bad                   refused the database before fill
                                     (DEF sha256 667e7946)
+cone-lock-check-antenna-strict      0 markers (4c214f1 only)
 =================================== =================================================
 
 The patched design in the sign-off (``make cone-lock-function`` and the full
@@ -188,6 +203,26 @@ that ``rst_core_n`` does not clear, one that ``rst_bx_n`` clears, one that block
 control writes and one that acts a packet late), each of which failed at least
 one run.
 
+Strict antenna deck
+-------------------
+
+The kit's antenna deck lets a gate off as protected when a diffusion of more
+than 0.16 um2 sits anywhere on its net, even where only a higher metal joins
+it. ``make check-antenna-strict`` and ``make cone-lock-check-antenna-strict``
+run a copy of that deck, written to the build folder by
+tests/antenna/strict_deck.py, in which a diffusion protects a gate only on the
+layers through which it is joined, and every gate is held to the limit without
+a diode (200 for the metal ratios). On the final GDS of release 1.0 (sha256
+02bb4ef0) and of revision B (sha256 1425f0df) it gave 0 markers in 31 rules,
+over 19,959,472 and 19,959,598 polygons, in about 9 minutes each; the same
+figures came from a run on the layouts of 34ec095 before the check was
+committed. ``make check-antenna-strict-bad`` ran in the same ``make signoff``:
+on a generated layout with a 152 um2 Metal1 antenna on a gate of 0.2418 um2,
+joined to its only diffusion through Metal2 (tests/cases/antenna/jumper_case.py),
+the strict copy gave 14 markers, among them Ant.b_Metal1, and the kit's deck
+gave none; a kit deck with a changed line was refused, and so was a log cut
+before the last rule (0 of 4 cases not as expected).
+
 Hand-off
 --------
 
@@ -200,8 +235,10 @@ chain file against the netlist. The hand-off read-back has its own record.
 Not run or open
 ---------------
 
-* DRC and LVS of the hand-off GDS outside the sign-off, and the stricter antenna
-  deck, as in r08.
+* DRC and LVS were not run on the hand-off GDS apart from the sign-off's. The
+  hand-off GDS of each folder is the file that the sign-off's DRC and LVS read,
+  byte for byte (sha256 02bb4ef0 and 1425f0df in the manifests). The physical
+  netlist of the hand-off was not compared with the GDS.
 * The lock errors that act a packet late or early are caught by the directed
   run alone, a lock that ``rst_core_n`` does not clear by the resets run alone,
   and one that ``rst_bx_n`` clears by the resets and crossing-reset runs alone.

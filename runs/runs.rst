@@ -18,7 +18,7 @@ r05 routed, full sign-off (PASS)    2e788ab 0        0        +0.065    0       
 r06 routed, full sign-off (PASS)    658a962 0        0        +0.077    0        0     510,367    `r06 <r06_routed_clock_phase.rst>`_
 r07 routed, ECO, sign-off (PASS)    5b7aafb 0        0        +0.083    0        0     523,950    `r07 <r07_closure.rst>`_
 r08 release 1.0, clean checkout     71ece41 0        0        +0.083    0        0     523,950    `r08 <r08_release.rst>`_
-r09 release 1.1, revision B         34ec095 0        0        +0.083    0        0     523,950    `r09 <r09_release_1_1.rst>`_
+r09 release 1.1, revision B         4c214f1 0        0        +0.083    0        0     523,950    `r09 <r09_release_1_1.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
