@@ -94,8 +94,6 @@ include tests/checks.mk
 include tests/floorplan/floorplan.mk
 include tests/gates/gates.mk
 include tests/antenna/antenna.mk
-include eco/cone_lock/cone_lock.mk
-include eco/cone_lock/checks.mk
 
 # SIGN-OFF GROUPS
 # Every run of the sign-off command gets its own folder, since a run empties it.
@@ -105,37 +103,29 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FULL SIGN-OFF
-# Rebuilds release 1.0's layout to GDS through the ECO stage and the hand-off views,
-# then revision B's metal-only change on it with its own views. The sign-off command
-# runs on each, followed by its own checks and analyses. Every step runs, and the
-# target fails if any did.
+# Rebuilds the layout to GDS through the ECO stage and the hand-off views, then
+# runs the sign-off command, the own checks and the analyses. Every step runs, and
+# the target fails if any did.
 SIGNOFF_OUT := build/signoff/ssu
-CONE_LOCK_SIGNOFF_OUT := build/signoff/ssu_cone_lock
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
     check-clock-tree check-handoff check-gates check-antenna-strict check-antenna-strict-bad
 ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
-CONE_LOCK_STEPS := cone-lock-eco-bad cone-lock-timing cone-lock-check-handoff cone-lock-own-checks cone-lock-picture
 
 .PHONY: signoff
 
-signoff: gds handoff equiv cone-lock-gds cone-lock-synth cone-lock-handoff
+signoff: gds handoff equiv
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) $(ANALYSIS_STEPS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/ssu.v || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
-	signoff run $(CONE_LOCK_CONFIG) --out $(CONE_LOCK_SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	for check in $(CONE_LOCK_STEPS); do \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
-	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# The function checks of release 1.0 and of revision B's patched design, the flow
-# through placement with its own checks, early sign-off of the placed layout and
-# equivalence of its netlist with the RTL.
-CI_STEPS := function cone-lock-function check-gates check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
+# The function checks, the flow through placement with its own checks, early
+# sign-off of the placed layout and equivalence of its netlist with the RTL.
+CI_STEPS := function check-gates check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \

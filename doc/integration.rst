@@ -491,7 +491,7 @@ chain release 1.0   revision B
 
 That puts 4,584 of the revision's 4,598 design flops on a chain.
 
-``make cone-lock-handoff`` writes the revision's views into
+At commit 4c214f1, ``make cone-lock-handoff`` writes the revision's views into
 build/cone_lock/handoff, the same 22 views as release 1.0's, made from the
 revision's final database, with its own chain file and manifest. Against release
 1.0's folder:

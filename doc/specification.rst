@@ -338,53 +338,24 @@ stripes over the whole block and Metal5 stripes over the macros that cross their
 Metal4 supply pins and join TopMetal1. The supply pins are the TopMetal1
 stripes, and nothing is drawn on TopMetal2, which is left to the chip.
 
-Revision B: cone-table lock
----------------------------
+Cone-table lock
+---------------
 
-Revision B (``ssu_cone_lock``) adds a lock to the cone table as a metal-only
-change of release 1.0, so that the base layers of the masks already ordered stay
-valid. Bit 3 of the control word sets the lock, and while it is set the packet
-receiver drops configuration writes to the cone entries. Control writes still
-act, so the lock can be cleared. The function, its order rules and its resets
-are in the revision's interface note (LEIPZIG-SSU interface, section Cone-table
+Bit 3 of the control word is the lock. While it is set, the packet receiver
+takes configuration writes to the cone entries and drops them, so a misdirected
+or corrupted write cannot change the selection once the table is loaded.
+Control writes still act, so the lock can be cleared. The order rules and the
+resets are in the interface note (LEIPZIG-SSU interface, section Cone-table
 lock).
 
-The RTL, model, testbench and interface note of the revision are patches in
-eco/cone_lock/, which the build applies to a copy of the sources. In the RTL the
-packet receiver gains one flop, ``lock_q``, loaded from packet bit 3 by a control
-write and cleared by the core reset, and the cone write enable is gated with it
-behind the shared write decode:
+The lock is one flop in the packet receiver, ``lock_q``, loaded from packet bit 3
+by a control write and cleared by the core reset. It cuts the cone write enable
+behind the shared write decode, so control writes are never blocked:
 
 ::
 
     cone_write = is_write & ~packet_q[29] & ~lock_q
 
-The layout is made from release 1.0's final database, after its ECO stage and
-fill, and the change script stops unless that layout's DEF hashes to the
-released one. It finds every object by query:
-
-- The cut point is traced in the flat release netlist from the load enables of
-  the 768 cone-entry flops back to the net that all of them share below the
-  address decode. That net is cut, and its loads move to the gated enable. The
-  shared write decode, which also enables control writes, is left as it is.
-- The cells are the spares nearest the cells they join: the group's
-  ``sg13g2_sdfrbpq_1`` as the lock flop, already on a core-tree leaf, its
-  ``sg13g2_mux2_1`` to load bit 3 on a control write and hold otherwise, and an
-  ``sg13g2_inv_4`` and an ``sg13g2_nor2_2`` for the gate.
-- The lock flop's reset is a leaf of the core reset tree behind the reset
-  synchronizer, and its scan enable a leaf of the ``scan_en`` tree, each the
-  nearest leaf below the fanout limit of 8.
-- The lock flop joins the core chain that passes nearest to it, between the two
-  flops whose link it lengthens least, and the revision writes its own chain
-  file.
-- Only the touched nets are routed again, on Metal1 to Metal5. The script runs no
-  repair, resizing, antenna repair or filler placement, and an antenna on a new
-  wire is mended by a layer change in the route, since a diode would change the
-  base layers.
-
-The revision's sign-off configuration names release 1.0's final layout as the
-frozen start and keeps its base layers, pins, pin order, outline, clock tree and
-top metals. Its own goals allow no cell to be added, removed, moved or resized
-and at most 20 nets to be routed again: the flop's and the multiplexer's nets,
-the cut net and the gated enable, the reset and ``scan_en`` leaves, the two chain
-links and the tie nets that the used spares leave.
+Release 1.1 made the same function as a metal-only change of release 1.0, on
+spare cells (revision B). From revision C on it is part of the RTL, and the
+layout is built with it from synthesis.

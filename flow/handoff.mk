@@ -108,6 +108,5 @@ $(2)check-handoff-bad:
 	LAYOUT_RUN="$$(LAYOUT_RUN)" PYTHON_EXE="$$(PYTHON_EXE)" tests/handoff/readback_bad.sh $(1)/handoff $(1)/readback_bad
 endef
 
-# RELEASE AND REVISION B
+# HAND-OFF OF THE BLOCK
 $(eval $(call HANDOFF_RULES,$(BUILD),))
-$(eval $(call HANDOFF_RULES,build/cone_lock,cone-lock-))

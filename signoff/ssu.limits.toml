@@ -105,3 +105,8 @@ max = 16
 [[goal]]
 figure = "die_area_um2"               # 52% starting utilization at 1.6:1, four engines
 max = 2430000
+
+# POWER ON THE WORKLOAD, FROM REVISION C
+[[goal]]
+figure = "power_mw"                   # sign-off power, workload run, mode hr, typical corner; 66.65 mW at release 1.0
+max = 57.0

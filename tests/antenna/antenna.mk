@@ -3,15 +3,11 @@
 # net; the strict copy counts a diffusion only where it is joined through the
 # layer being etched and those below it. Each run reads a final GDS as it stands
 # and never starts a layout stage.
-.PHONY: check-antenna-strict cone-lock-check-antenna-strict check-antenna-strict-bad
+.PHONY: check-antenna-strict check-antenna-strict-bad
 
 check-antenna-strict:
 	KLAYOUT=klayout tests/antenna/antenna_strict.sh $(BUILD)/final/ssu.gds ssu \
-	    $(CHECKS_BUILD)/antenna_strict release_1_0
-
-cone-lock-check-antenna-strict:
-	KLAYOUT=klayout tests/antenna/antenna_strict.sh build/cone_lock/final/ssu.gds ssu \
-	    build/cone_lock/checks/antenna_strict revision_b
+	    $(CHECKS_BUILD)/antenna_strict ssu
 
 check-antenna-strict-bad:
 	PYTHON_EXE="$(PYTHON_EXE)" tests/antenna/antenna_bad.sh $(CHECKS_BUILD)/antenna_strict_bad
