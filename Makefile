@@ -25,7 +25,7 @@ place: $(BUILD)/placed.def
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
-INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(SCAN_STITCH)
+INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/gates.tcl flow/spares.tcl $(SCAN_STITCH)
 INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
 INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
 

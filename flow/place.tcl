@@ -233,6 +233,8 @@ foreach inst $read_data_registers {
     $inst setPlacementStatus PLACED
 }
 
+source flow/gates.tcl
+
 # The intake and channel fences and the blockage beside the intake serve global
 # placement only: buffers and clock cells added later join no group, and legalization
 # would push them out of a fence.
