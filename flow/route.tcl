@@ -5,6 +5,7 @@ set reports $build_dir/reports
 
 # GLOBAL ROUTE
 # The same spare tracks as in the congestion trial of the placed block.
+source flow/route_layers.tcl
 dict for {layers share} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }

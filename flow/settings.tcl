@@ -77,9 +77,3 @@ set max_clock_fanout 8              ;# the library's fanout limit binds the tree
 # REPAIR
 set setup_margin 0.0
 
-# ROUTE
-# Global routing leaves these shares of each layer's tracks free; most of Metal1 is
-# kept for pin access, and the spare tracks on Metal2 and Metal3 speed up detailed routing.
-# Metal2 keeps 60%: at 65% the folded netlist left one gcell edge of the crossbar, where
-# the read data turns up towards the engines, one track short (revision C baseline).
-set route_layer_adjustments {Metal1 0.8 Metal2 0.6 Metal3 0.5 Metal4-Metal5 0.15}
