@@ -94,6 +94,7 @@ include tests/checks.mk
 include tests/floorplan/floorplan.mk
 include tests/gates/gates.mk
 include tests/antenna/antenna.mk
+include tests/power/power.mk
 
 # SIGN-OFF GROUPS
 # Every run of the sign-off command gets its own folder, since a run empties it.

@@ -187,6 +187,69 @@ at dispatch, so the engines never wait for the packer. The packer sends
 ceil(K/2) words per result from an output register. ``frm_valid`` is the output
 register's valid bit, forced low during the rate-switch hold.
 
+Clock gates
+-----------
+
+Requests come at the trigger rate, so most core registers with a load enable
+hold their value in most cycles, and between requests none of them loads. A
+group of 8 or more flops on the core clock whose busiest copy loads in under
+half the cycles of the workload run gets a clock gate for each copy, an
+``ssu_clk_gate`` (``sg13g2_slgcp_1``) with ``test_mode`` as its test enable, as
+the engines have. No gate sits behind another gate, so the registers inside an
+engine keep only the engine's gate. The ``clk_bx`` side (hit stages, stub
+register, bank write registers) loads at every crossing and is not gated, and
+the clock-mux flops stay as they are.
+
+This gives 48 gates: one for each of the 32 cone entries
+(``u_cone_table.g_entry[i].u_clk_gate``), the 12 result-queue entries
+(``u_packer.g_queue[i].u_clk_gate``) and the 4 request-queue entries
+(``u_dispatch.g_queue[i].u_clk_gate``). Each enable is the write of its entry,
+decoded from registers, and the gated clock nets are ``entry_clk[i]`` and
+``queue_clk[i]``. A gate passes an edge when its enable was high in the cycle
+before it, exactly as a load enable acts, so a cone entry loads ``write_data``
+at every edge that its gate passes and has no load multiplexer.
+
+Every gate is open in ``test_mode``. The request and result queues keep the
+write as a load condition behind their gates, so that requests still pass the
+block in scan capture (``scan_en`` low). A cone entry has none and takes the
+packet register's low 24 bits at every capture edge. Scan shifting overwrites
+the table anyway, so it is written again after a test.
+
+The table lists every core register group with a load enable. A duty is the
+share of core edges at which one copy loads, for the busiest copy, from
+enable-duty on the RTL: the workload run (2,209 core edges after the reset) and
+its idle window from 400 to 1,900 ns (207 core edges), in which the
+configuration writes are done, crossings are written and no request has
+entered.
+
+================== ====================== ======= ========================== ======= ===== ==========================
+unit               register               flops   enable                     run     idle  gate
+================== ====================== ======= ========================== ======= ===== ==========================
+``ssu_cone_table`` ``entry_q``            32 x 24 cone write to the entry    0.045%  0     one for each entry
+``ssu_dispatch``   ``queue_*_q``          4 x 45  request, write pointer     19.9%   0     one for each entry
+``ssu_packer``     ``queue_*_q``          12 x 74 result, write pointer      6.7%    0     one for each entry
+``ssu_pkt_rx``     ``packet_q``           32      packet taken               80.1%   0     none, loads in 80%
+``ssu_packer``     ``output_data_q``      40      word loaded                79.7%   0     none, loads in 80%
+``ssu_engine``     ``context_*_q``        4 x 36  ``start``                  19.9%   0     none, behind engine gate
+``ssu_engine``     ``evaluate_*_q``       4 x 36  ``stage_q[3]``             19.9%   0     none, behind engine gate
+``ssu_engine``     ``done_*_q``           4 x 10  ``stage_q[7]``             19.9%   0     none, behind engine gate
+``ssu_pkt_rx``     K, rate bit, lock      4       control write              0.045%  0     none, under 8 flops
+``ssu_pkt_rx``     ``hold_count_q``       4       hold start or count        0       0     none, under 8 flops
+``ssu_dispatch``   ``write_pointer_q``    2       request                    79.7%   0     none, under 8 flops
+``ssu_dispatch``   ``read_pointer_q``     2       dispatch                   79.7%   0     none, under 8 flops
+``ssu_dispatch``   ``engine_q``           3       dispatch                   79.7%   0     none, under 8 flops
+``ssu_dispatch``   ``engine_wait_q``      4 x 2   engine start or count      79.7%   0     none, under 8 flops
+``ssu_packer``     ``write_pointer_q``    4       result                     79.7%   0     none, under 8 flops
+``ssu_packer``     ``read_pointer_q``     4       last word loaded           79.7%   0     none, under 8 flops
+``ssu_packer``     ``word_q``             1       word loaded                79.7%   0     none, under 8 flops
+``ssu_packer``     ``output_valid_q``     1       word loaded or taken       80.1%   0     none, under 8 flops
+================== ====================== ======= ========================== ======= ===== ==========================
+
+The workload writes 9 of the 32 cone entries once each. Registers that load at
+every core edge have no load enable and are not listed: the read tables of the
+scheduler, the bank read registers, the engines' input, evaluate and merge
+stages, and counters such as the phase and the queue fill.
+
 Rate switch
 -----------
 

@@ -191,6 +191,7 @@ module ssu #(
   ssu_cone_table u_cone_table (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
     .write_enable (cone_write),
     .write_index  (cone_index),
     .write_data   (cone_data),
@@ -204,6 +205,7 @@ module ssu #(
   ) u_dispatch (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .test_mode          (test_mode),
     .req_valid          (req_valid),
     .req_crossing       (req_crossing),
     .req_seed           (req_seed),
@@ -298,6 +300,7 @@ module ssu #(
   ) u_packer (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
     .reserve         (dispatch_valid),
     .result_space    (result_space),
     .result_valid    (result_valid),

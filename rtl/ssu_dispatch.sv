@@ -4,6 +4,7 @@ module ssu_dispatch #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        req_valid,
   input  logic [7:0]                  req_crossing,
   input  logic [10:0]                 req_seed,
@@ -47,6 +48,8 @@ module ssu_dispatch #(
   logic [QUEUE_DEPTH-1:0][7:0]  queue_first_q;
   logic [QUEUE_DEPTH-1:0][7:0]  queue_second_q;
   logic [QUEUE_DEPTH-1:0]       queue_two_q;
+  logic [QUEUE_DEPTH-1:0]       queue_write;
+  logic [QUEUE_DEPTH-1:0]       queue_clk;
   logic [1:0]                   write_pointer_q;
   logic [1:0]                   read_pointer_q;
   logic [2:0]                   count_q;
@@ -89,16 +92,29 @@ module ssu_dispatch #(
   assign address_next = req_orbit_last ? 8'd0 : req_crossing + 8'd1;
 
   // REQUEST QUEUE
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      queue_low_q[write_pointer_q] <= window_low;
-      queue_half_width_q[write_pointer_q] <= half_width;
-      queue_pred_bend_q[write_pointer_q] <= cone_entry[6:3];
-      queue_bend_width_q[write_pointer_q] <= cone_entry[2:0];
-      queue_k_minus1_q[write_pointer_q] <= req_k_minus1;
-      queue_first_q[write_pointer_q] <= req_crossing;
-      queue_second_q[write_pointer_q] <= address_next;
-      queue_two_q[write_pointer_q] <= two_banks;
+  // The write stays a load condition behind the gate. Every gate is open in
+  // test_mode, and the queue must still keep its requests in scan capture.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    assign queue_write[i] = req_valid & (write_pointer_q == 2'(i));
+
+    ssu_clk_gate u_clk_gate (
+      .clk         (clk),
+      .enable      (queue_write[i]),
+      .test_enable (test_mode),
+      .clk_gated   (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      if (queue_write[i]) begin
+        queue_low_q[i] <= window_low;
+        queue_half_width_q[i] <= half_width;
+        queue_pred_bend_q[i] <= cone_entry[6:3];
+        queue_bend_width_q[i] <= cone_entry[2:0];
+        queue_k_minus1_q[i] <= req_k_minus1;
+        queue_first_q[i] <= req_crossing;
+        queue_second_q[i] <= address_next;
+        queue_two_q[i] <= two_banks;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module ssu_packer #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        reserve,
   output logic                        result_space,
   input  logic [NUM_ENGINES-1:0]       result_valid,
@@ -26,6 +27,8 @@ module ssu_packer #(
   logic [QUEUE_DEPTH-1:0][63:0] queue_stubs_q;
   logic [QUEUE_DEPTH-1:0][1:0]  queue_k_minus1_q;
   logic [QUEUE_DEPTH-1:0][7:0]  queue_tag_q;
+  logic [QUEUE_DEPTH-1:0]       queue_write;
+  logic [QUEUE_DEPTH-1:0]       queue_clk;
   logic [3:0]                   write_pointer_q;
   logic [3:0]                   read_pointer_q;
   logic [3:0]                   filled_q;
@@ -60,11 +63,24 @@ module ssu_packer #(
   assign write_valid = |result_valid;
 
   // RESULT QUEUE
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      queue_stubs_q[write_pointer_q] <= write_stubs;
-      queue_k_minus1_q[write_pointer_q] <= write_k_minus1;
-      queue_tag_q[write_pointer_q] <= write_tag;
+  // The write stays a load condition behind the gate. Every gate is open in
+  // test_mode, and the queue must still keep its results in scan capture.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    assign queue_write[i] = write_valid & (write_pointer_q == 4'(i));
+
+    ssu_clk_gate u_clk_gate (
+      .clk         (clk),
+      .enable      (queue_write[i]),
+      .test_enable (test_mode),
+      .clk_gated   (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      if (queue_write[i]) begin
+        queue_stubs_q[i] <= write_stubs;
+        queue_k_minus1_q[i] <= write_k_minus1;
+        queue_tag_q[i] <= write_tag;
+      end
     end
   end
 
