@@ -25,3 +25,42 @@ scan-figures:
 # Each script once on a broken copy of its inputs, where it must fail.
 analyses-bad:
 	flow/analyses_bad.sh $(SIGNOFF_OUT) $(BUILD) $(ANALYSES)/bad
+
+# POWER BY UNIT AND KIND
+# Only commit 4c214f1 builds release 1.1's layout, so its two power runs are made once in
+# a checkout of that commit and copied here with power-baseline, which refuses any other
+# layout. Revision C's runs are the sign-off folders of ssu and ssu_idle.
+POWER := build/power
+RELEASE_1_1 := $(POWER)/release_1_1
+RELEASE_1_1_DEF := 227ef2b641cc8a718f4ba33851bc5d7522cb2cbed71fdbb2bfbeba1ae9159301
+POWER_AFTER ?= build/signoff/ssu
+POWER_AFTER_IDLE ?= build/signoff/ssu_idle
+
+.PHONY: power-baseline power-release-1-1 power-compare power-compare-bad
+
+power-baseline:
+	@test -n "$(BASELINE_WORKLOAD)" -a -n "$(BASELINE_IDLE)" \
+	    || (echo "power baseline: FAIL, give BASELINE_WORKLOAD and BASELINE_IDLE, release 1.1's sign-off folders"; exit 1)
+	for window in workload idle; do \
+	  source=$$(test $$window = workload && echo "$(BASELINE_WORKLOAD)" || echo "$(BASELINE_IDLE)"); \
+	  grep -q '\.def": "$(RELEASE_1_1_DEF)"' $$source/report.json \
+	      || { echo "power baseline: FAIL, $$source was not run on release 1.1's layout"; exit 1; }; \
+	  rm -rf $(RELEASE_1_1)/$$window; \
+	  mkdir -p $(RELEASE_1_1)/$$window/power $(RELEASE_1_1)/$$window/layout; \
+	  cp $$source/report.json $(RELEASE_1_1)/$$window/ || exit 1; \
+	  cp $$source/power/instances.tsv $(RELEASE_1_1)/$$window/power/ || exit 1; \
+	  cp $$source/layout/final.v $(RELEASE_1_1)/$$window/layout/ || exit 1; \
+	done
+
+power-release-1-1:
+	python3 -B flow/power_compare.py $(POWER)/release_1_1.txt \
+	    "release 1.1" workload $(RELEASE_1_1)/workload "release 1.1" idle $(RELEASE_1_1)/idle
+
+power-compare:
+	python3 -B flow/power_compare.py $(POWER)/power_compare.txt \
+	    "release 1.1" workload $(RELEASE_1_1)/workload "revision C" workload $(POWER_AFTER) \
+	    "release 1.1" idle $(RELEASE_1_1)/idle "revision C" idle $(POWER_AFTER_IDLE)
+
+# The comparison once on broken copies of release 1.1's runs, where it must fail.
+power-compare-bad:
+	flow/power_compare_bad.sh $(RELEASE_1_1) $(POWER)/bad

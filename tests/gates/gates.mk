@@ -1,6 +1,8 @@
-# ENGINE CLOCK GATES
-# The bench runs on the RTL with a monitor bound into ssu, which the sign-off's
-# bench may not hold. The workload run's closed-gate shares go to the analyses.
+# CLOCK GATES
+# The bench runs on the RTL with monitors bound into ssu and its units, which the
+# sign-off's bench may not hold: the engine gates against their open window, every
+# other gate against the loads of its registers. The workload run's closed-gate shares
+# of the engines go to the analyses.
 .PHONY: check-gates check-gates-bad
 
 check-gates:

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE [SOURCE_DIR]]]]
-# The closed-gate shares of the workload run are written to SHARES_FILE only when every run passes.
+# The engines' closed-gate shares of the workload run are written to SHARES_FILE, and those
+# of the other gates to WORK_DIR/load_gate_shares.txt, only when every run passes.
 # SOURCE_DIR holds the design.json whose bench runs and the bench files it names (default: the repository).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,7 +18,7 @@ fail() {
   exit 1
 }
 
-rm -f "$shares"
+rm -f "$shares" "$work/load_gate_shares.txt"
 [ -s "$rtl/ssu.sv" ] || fail "missing RTL $rtl/ssu.sv"
 rtl=$(cd "$rtl" && pwd)
 [ -s "$source_dir/design.json" ] || fail "missing $source_dir/design.json"
@@ -68,7 +69,12 @@ printf '%s\n' -DFUNCTIONAL \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "${sources[@]}" \
   "$root/tests/gates/ssu_gate_monitor.sv" \
-  "$work/ssu_gate_bind.sv" >"$work/files.f"
+  "$work/ssu_gate_bind.sv" \
+  "$root/tests/gates/ssu_gate_load_pkg.sv" \
+  "$root/tests/gates/ssu_gate_probe.sv" \
+  "$root/tests/gates/ssu_gate_rule.sv" \
+  "$root/tests/gates/ssu_gate_load_monitor.sv" \
+  "$root/tests/gates/ssu_gate_load_bind.sv" >"$work/files.f"
 
 # SIMULATIONS
 # Every run of the bench, as design.json lists them
@@ -88,7 +94,7 @@ done
 wait
 
 # RESULTS
-# A run passes with a clean simulator exit, the bench's pass, the monitor's pass and
+# A run passes with a clean simulator exit, the bench's pass, both monitors' passes and
 # a share line for every engine.
 passed=0
 failed=0
@@ -97,6 +103,7 @@ for index in "${!runs[@]}"; do
   test_name=$(echo "${runs[$index]}" | sed -nE 's/.*\+test=([^ ]+).*/\1/p')
   exit_status=$(cat "$work/run_$index.status" 2>/dev/null || echo none)
   results=$(grep -cE '^GATES (PASS|FAIL)$' "$log")
+  load_results=$(grep -cE '^LOADS (PASS|FAIL)$' "$log")
   lines=$(grep -cE "^$test_name: engine [0-9]+ gate closed [0-9.]+% of [0-9]+ core cycles$" "$log")
   problem=""
   if [ "$exit_status" != 0 ]; then
@@ -105,16 +112,20 @@ for index in "${!runs[@]}"; do
     problem="no BENCH PASS"
   elif [ "$results" -ne 1 ] || ! grep -q '^GATES PASS$' "$log"; then
     problem="no GATES PASS"
+  elif [ "$load_results" -ne 1 ] || ! grep -q '^LOADS PASS$' "$log"; then
+    problem="no LOADS PASS"
   elif [ "$lines" -ne "$engines" ]; then
     problem="$lines share lines for $engines engines"
   fi
   summary=$(grep -E '^gate check: [0-9]+ core cycles' "$log" | sed 's/^gate check: //')
+  load_summary=$(grep -E '^gate loads: [0-9]+ core cycles' "$log" | sed 's/^gate loads: [0-9]* core cycles, //')
+  summary="$summary${load_summary:+, $load_summary}"
   if [ -z "$problem" ]; then
     echo "gates: ${runs[$index]}: PASS, $summary"
     passed=$((passed + 1))
   else
     echo "gates: ${runs[$index]}: FAIL, $problem${summary:+, $summary} (log $log)"
-    grep -E 'gate check: engine|BENCH FAIL' "$log" | head -2 | sed 's/^/  /'
+    grep -E 'gate check: |BENCH FAIL' "$log" | grep -vE '^gate check: [0-9]+ core cycles' | head -3 | sed 's/^/  /'
     failed=$((failed + 1))
   fi
 done
@@ -127,14 +138,20 @@ for index in "${!runs[@]}"; do
   esac
 done
 share_lines=$(grep -E '^workload: engine [0-9]+ gate closed' "${workload:-/dev/null}")
+load_lines=$(grep -E '^workload: gate \S+ closed [0-9.]+% of [0-9]+ core cycles$' "${workload:-/dev/null}")
 [ -n "$share_lines" ] && echo "$share_lines"
+grep -E '^workload: group ' "${workload:-/dev/null}"
 if [ -z "$workload" ] || [ "$(echo "$share_lines" | grep -c .)" -ne "$engines" ]; then
   echo "gates: FAIL, no workload run with a share line for each engine"
+  failed=$((failed + 1))
+elif [ -z "$load_lines" ]; then
+  echo "gates: FAIL, no workload run with a share line for the other gates"
   failed=$((failed + 1))
 elif [ "$failed" -eq 0 ]; then
   mkdir -p "$(dirname "$shares")"
   echo "$share_lines" >"$shares"
-  echo "gates: shares written to $shares"
+  echo "$load_lines" >"$work/load_gate_shares.txt"
+  echo "gates: shares written to $shares and $work/load_gate_shares.txt"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

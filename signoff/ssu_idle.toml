@@ -1,0 +1,22 @@
+include = ["signoff/ssu.limits.toml", "signoff/ssu.power.toml", "signoff/ssu.common.toml"]
+name = "ssu_idle"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/ssu/synth/ssu.synth.v"
+def = "build/ssu/final/ssu.def"
+gds = "build/ssu/final/ssu.gds"
+
+# IDLE WINDOW OF THE WORKLOAD RUN
+# The bench prints nothing that marks its idle stretch, so the window is given in
+# simulated time. The last configuration write is taken at 313.8 ns and the first
+# request packet at 1971.8 ns, and the map is written every crossing from 359 ns on.
+[power]
+from_ns = 400
+to_ns = 1900
+
+# IDLE POWER, FROM REVISION C
+[[goal]]
+figure = "power_mw"                   # 0.7 of release 1.1's 39.534 mW on this window
+max = 27.67
