@@ -13,34 +13,8 @@ export PYTHONDONTWRITEBYTECODE=1
 python_exe=${PYTHON_EXE:-python3}
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-# Runs one case. An empty message means the command must pass, any other that it
-# must fail with that message.
-run_case() {
-  local name=$1 message=$2 status=0
-  shift 2
-  "$@" >"$work/$name.log" 2>&1 || status=$?
-  local last
-  last=$(tail -1 "$work/$name.log")
-  if [ -z "$message" ] && [ "$status" -eq 0 ]; then
-    echo "analyses bad: $name passes as it must"
-    passed=$((passed + 1))
-  elif [ -z "$message" ]; then
-    echo "analyses bad: $name fails where it must pass: $last"
-    failed=$((failed + 1))
-  elif [ "$status" -eq 0 ]; then
-    echo "analyses bad: $name passed where it must fail"
-    failed=$((failed + 1))
-  elif grep -q -- "$message" "$work/$name.log"; then
-    echo "analyses bad: $name fails as it must: $last"
-    passed=$((passed + 1))
-  else
-    echo "analyses bad: $name fails for another reason: $last"
-    failed=$((failed + 1))
-  fi
-}
+check="analyses bad"
+source "$root/flow/bad_cases.sh"
 
 # A sign-off folder of links, whose named files can then be replaced one by one.
 linked_copy() {
@@ -124,5 +98,4 @@ else
   failed=$((failed + 1))
 fi
 
-echo "analyses bad: $passed passed, $failed failed"
-test "$failed" -eq 0
+finish_cases

@@ -1,103 +1,93 @@
 #!/bin/bash
-# Usage: flow/power_compare_bad.sh RELEASE_1_1_DIR WORK_DIR
+# Usage: flow/power_compare_bad.sh RECORD_CSV WORKLOAD_RUN IDLE_RUN WORK_DIR
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-if [ $# -ne 2 ]; then
-  echo "power compare bad: FAIL, usage: power_compare_bad.sh RELEASE_1_1_DIR WORK_DIR"
+if [ $# -ne 4 ]; then
+  echo "power compare bad: FAIL, usage: power_compare_bad.sh RECORD_CSV WORKLOAD_RUN IDLE_RUN WORK_DIR"
   exit 1
 fi
-baseline=$(cd "$1" && pwd) || exit 1
-work=$2
+for input in "$1" "$2/report.json" "$3/report.json"; do
+  if [ ! -s "$input" ]; then
+    echo "power compare bad: FAIL, missing input $input"
+    exit 1
+  fi
+done
+record=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
+workload=$(cd "$2" && pwd)
+idle=$(cd "$3" && pwd)
+work=$4
 export PYTHONDONTWRITEBYTECODE=1
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
+check="power compare bad"
+source "$root/flow/bad_cases.sh"
 
-# Runs one case. An empty message means the comparison must pass, any other that it
-# must fail with that message.
-run_case() {
-  local name=$1 message=$2 status=0
+compare() {
+  local name=$1 message=$2
   shift 2
-  python3 "$root/flow/power_compare.py" "$work/$name/power_compare.txt" "$@" >"$work/$name.log" 2>&1 || status=$?
-  local last
-  last=$(tail -1 "$work/$name.log")
-  if [ -z "$message" ] && [ "$status" -eq 0 ]; then
-    echo "power compare bad: $name passes as it must"
-    passed=$((passed + 1))
-  elif [ -z "$message" ]; then
-    echo "power compare bad: $name fails where it must pass: $last"
-    failed=$((failed + 1))
-  elif [ "$status" -eq 0 ]; then
-    echo "power compare bad: $name passed where it must fail"
-    failed=$((failed + 1))
-  elif grep -q -- "$message" "$work/$name.log"; then
-    echo "power compare bad: $name fails as it must: $last"
-    passed=$((passed + 1))
-  else
-    echo "power compare bad: $name fails for another reason: $last"
-    failed=$((failed + 1))
+  run_case "$name" "$message" python3 "$root/flow/power_compare.py" "$work/$name/power_compare.txt" "$@"
+}
+
+# A copy of the idle run made of links, but for one file, which is the output of the
+# filter given (left out without one).
+idle_with() {
+  local name=$1 file=$2 kept
+  shift 2
+  mkdir -p "$work/$name/idle/power" "$work/$name/idle/layout"
+  for kept in report.json power/instances.tsv layout/final.v; do
+    [ "$kept" = "$file" ] || ln -sf "$idle/$kept" "$work/$name/idle/$kept"
+  done
+  if [ $# -gt 0 ]; then
+    "$@" "$idle/$file" >"$work/$name/idle/$file"
   fi
 }
 
-# A run folder of links, whose files can then be replaced one by one.
-linked_copy() {
-  local source=$1 target=$2
-  mkdir -p "$target/power" "$target/layout"
-  ln -sf "$source/report.json" "$target/report.json"
-  ln -sf "$source/power/instances.tsv" "$target/power/instances.tsv"
-  ln -sf "$source/layout/final.v" "$target/layout/final.v"
-}
+# RUN FOLDERS
+# Each case sets a broken idle run beside the intact workload run.
+idle_with missing_tsv power/instances.tsv
+compare missing_tsv "missing input" "revision C" workload "$workload" "revision C" idle "$work/missing_tsv/idle"
 
-# CASES
-# Each case compares a broken idle run with the intact workload run.
-workload=$baseline/workload
+compare missing_run "missing input" "revision C" workload "$workload" "revision C" idle "$work/no_such_run"
 
-linked_copy "$baseline/idle" "$work/missing_tsv/idle"
-rm "$work/missing_tsv/idle/power/instances.tsv"
-run_case missing_tsv "missing input" "release 1.1" workload "$workload" "release 1.1" idle "$work/missing_tsv/idle"
+idle_with tsv_line power/instances.tsv sed '200s/\t[^\t]*$/\t1.2e-5x/'
+compare tsv_line "line not understood" "revision C" workload "$workload" "revision C" idle "$work/tsv_line/idle"
 
-linked_copy "$baseline/idle" "$work/missing_run/idle"
-run_case missing_run "missing input" "release 1.1" workload "$workload" "revision C" idle "$work/no_such_run"
+idle_with tsv_sum power/instances.tsv grep -v '^g_bank\[0\]'
+compare tsv_sum "instance powers add up to" "revision C" workload "$workload" "revision C" idle "$work/tsv_sum/idle"
 
-linked_copy "$baseline/idle" "$work/tsv_line/idle"
-rm "$work/tsv_line/idle/power/instances.tsv"
-sed '200s/\t[^\t]*$/\t1.2e-5x/' "$baseline/idle/power/instances.tsv" >"$work/tsv_line/idle/power/instances.tsv"
-run_case tsv_line "line not understood" "release 1.1" workload "$workload" "release 1.1" idle "$work/tsv_line/idle"
+idle_with report_cut report.json head -c 2000
+compare report_cut "is not understood" "revision C" workload "$workload" "revision C" idle "$work/report_cut/idle"
 
-linked_copy "$baseline/idle" "$work/tsv_sum/idle"
-rm "$work/tsv_sum/idle/power/instances.tsv"
-grep -v '^g_bank\[0\]' "$baseline/idle/power/instances.tsv" >"$work/tsv_sum/idle/power/instances.tsv"
-run_case tsv_sum "instance powers add up to" "release 1.1" workload "$workload" "release 1.1" idle "$work/tsv_sum/idle"
+idle_with report_figure report.json sed 's/"clock_power_mw"/"clock_mw"/'
+compare report_figure "gives no clock_power_mw" "revision C" workload "$workload" "revision C" idle "$work/report_figure/idle"
 
-linked_copy "$baseline/idle" "$work/report_cut/idle"
-rm "$work/report_cut/idle/report.json"
-head -c 2000 "$baseline/idle/report.json" >"$work/report_cut/idle/report.json"
-run_case report_cut "is not understood" "release 1.1" workload "$workload" "release 1.1" idle "$work/report_cut/idle"
+half=$(( $(wc -l <"$idle/layout/final.v") / 2 ))
+idle_with netlist_cut layout/final.v head -n "$half"
+compare netlist_cut "not understood\|are not in" "revision C" workload "$workload" "revision C" idle "$work/netlist_cut/idle"
 
-linked_copy "$baseline/idle" "$work/report_figure/idle"
-rm "$work/report_figure/idle/report.json"
-sed 's/"clock_power_mw"/"clock_mw"/' "$baseline/idle/report.json" >"$work/report_figure/idle/report.json"
-run_case report_figure "gives no clock_power_mw" "release 1.1" workload "$workload" "release 1.1" idle "$work/report_figure/idle"
+idle_with other_layout report.json sed -E 's/(\.def": ")[0-9a-f]{8}/\100000000/'
+compare other_layout "different layouts" "revision C" workload "$workload" "revision C" idle "$work/other_layout/idle"
 
-linked_copy "$baseline/idle" "$work/netlist_cut/idle"
-rm "$work/netlist_cut/idle/layout/final.v"
-lines=$(wc -l <"$baseline/idle/layout/final.v")
-head -n $((lines / 2)) "$baseline/idle/layout/final.v" >"$work/netlist_cut/idle/layout/final.v"
-run_case netlist_cut "not understood\|are not in" "release 1.1" workload "$workload" "release 1.1" idle "$work/netlist_cut/idle"
+idle_with other_window report.json sed -E 's/counted from ([0-9.]+)/counted from 1\1/'
+compare other_window "window idle" "release 1.1" idle "$record" "revision C" idle "$work/other_window/idle"
 
-linked_copy "$baseline/idle" "$work/other_layout/idle"
-rm "$work/other_layout/idle/report.json"
-sed -E 's/(\.def": ")[0-9a-f]{8}/\100000000/' "$baseline/idle/report.json" >"$work/other_layout/idle/report.json"
-run_case other_layout "different layouts" "release 1.1" workload "$workload" "release 1.1" idle "$work/other_layout/idle"
+# RECORD
+# Release 1.1's record, missing, spoilt or asked for a run that it does not hold.
+compare record_missing "missing input" "release 1.1" workload "$work/no_such_record.csv"
 
-linked_copy "$baseline/idle" "$work/other_window/idle"
-rm "$work/other_window/idle/report.json"
-sed 's/counted from 400 to 1900 ns/counted from 400 to 1800 ns/' "$baseline/idle/report.json" >"$work/other_window/idle/report.json"
-run_case other_window "window idle" "release 1.1" idle "$baseline/idle" "revision C" idle "$work/other_window/idle"
+sed -E '/,workload,unit,u_intake,/s/,[^,]*$/,1.6o5/' "$record" >"$work/record_line.csv"
+compare record_line "line not understood" "release 1.1" workload "$work/record_line.csv"
 
-linked_copy "$baseline/idle" "$work/intact/idle"
-run_case intact "" "release 1.1" workload "$workload" "release 1.1" idle "$work/intact/idle"
+head -n 60 "$record" >"$work/record_cut.csv"
+compare record_cut "cut short" "release 1.1" workload "$work/record_cut.csv"
 
-echo "power compare bad: $passed passed, $failed failed"
-test "$failed" -eq 0
+sed -E '/,idle,unit,u_packer,/s/,([^,]*)$/,1\1/' "$record" >"$work/record_sum.csv"
+compare record_sum "add up to" "release 1.1" workload "$work/record_sum.csv"
+
+compare record_label "holds no run" "revision C" workload "$record"
+
+# INTACT
+compare intact "" "release 1.1" workload "$record" "revision C" workload "$workload" \
+  "release 1.1" idle "$record" "revision C" idle "$idle"
+
+finish_cases

@@ -14,6 +14,7 @@ import sys
 import analysis
 from analysis import unit_of
 from netlist import NetlistError, connectivity, pin_directions, read_netlist
+from reach import unit_reach
 
 GATE_LINE = re.compile(r"workload: engine (\d+) gate closed ([\d.]+)% of (\d+) core cycles")
 
@@ -117,28 +118,7 @@ def main():
         outputs = [net for pin, net in pins.items() if net and directions[cell].get(pin) == "OUTPUT"]
         return [load for net in outputs for load, _ in loads.get(net, []) if load != name]
 
-    reach = {}
-
-    def reached(start):
-        visiting = set()
-        stack = [start]
-        while stack:
-            name = stack[-1]
-            if name in reach:
-                stack.pop()
-                continue
-            unnamed = [load for load in followers(name) if named_group(load) is None]
-            waiting = [load for load in unnamed if load not in reach and load not in visiting]
-            if waiting and name not in visiting:
-                visiting.add(name)
-                stack.extend(waiting)
-                continue
-            units = {named_group(load, as_load=True) for load in followers(name)} - {None}
-            for load in unnamed:
-                units |= reach.get(load, set())
-            reach[name] = units
-            stack.pop()
-        return reach[start]
+    reached = unit_reach(followers, named_group)
 
     by_unit = collections.Counter()
     charged = collections.Counter()
