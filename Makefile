@@ -105,18 +105,23 @@ function:
 
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS through the ECO stage and the hand-off views, then
-# runs the sign-off command, the own checks and the analyses. Every step runs, and
-# the target fails if any did.
+# runs the sign-off command on the workload and on its idle window, the own checks
+# and the analyses. The two sign-off runs go one after the other, since each loads
+# the machine on its own. Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/ssu
+IDLE_CONFIG := signoff/ssu_idle.toml
+IDLE_SIGNOFF_OUT := build/signoff/ssu_idle
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
-    check-clock-tree check-handoff check-gates check-antenna-strict check-antenna-strict-bad
-ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
+    check-clock-tree check-clock-phases check-handoff check-gates enable-duty check-antenna-strict \
+    check-antenna-strict-bad
+ANALYSIS_STEPS := ir-maps power-summary power-compare scan-figures picture-units picture-final
 
 .PHONY: signoff
 
 signoff: gds handoff equiv
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS) $(ANALYSIS_STEPS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/ssu.v || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
@@ -126,7 +131,7 @@ signoff: gds handoff equiv
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
-CI_STEPS := function check-gates check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
+CI_STEPS := function check-gates enable-duty check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \

@@ -19,14 +19,23 @@ fail() {
 
 [ -s "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$work"
-rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log
+rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log \
+  "$work"/gated_probes.*
 
-# SLOW-CORNER SDF
+# SDF AND GATED PROBES
+# The probes are found in a session of their own, since their search times the
+# whole clock nets that the SDF session cuts.
 if [ -n "$spef" ]; then
   [ -s "$spef" ] || fail "missing parasitics $spef"
   export SSU_SPEF=$spef SSU_CORNER=$corner
 fi
-SSU_NETLIST=$netlist SSU_SDF=$work/ssu_full.sdf sta -no_init -exit "$root/tests/clock/write_sdf.tcl" >"$work/sdf.log" 2>&1
+export SSU_NETLIST=$netlist
+SSU_SDF=$work/ssu_full.sdf sta -no_init -exit "$root/tests/clock/write_sdf.tcl" >"$work/sdf.log" 2>&1 &
+SSU_PROBES=$work/gated_probes sta -no_init -exit "$root/tests/clock/gated_probes.tcl" >"$work/probes.log" 2>&1 &
+wait
+grep '^PROBES: ' "$work/probes.log"
+grep -q '^PROBES: written' "$work/probes.log" && [ -s "$work/gated_probes.txt" ] \
+  || fail "no gated probes, see $work/probes.log"
 grep -q '^SDF: written' "$work/sdf.log" && [ -s "$work/ssu_full.sdf" ] || fail "no SDF, see $work/sdf.log"
 
 # The SRAM runs on its functional model, which has no timing to annotate.
@@ -36,6 +45,7 @@ grep '^SDF: ' "$work/sdf.log"
 
 cat >"$work/files.f" <<LIST
 -DFUNCTIONAL
++incdir+$work
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

@@ -1,28 +1,56 @@
 #!/bin/bash
 # Usage: tests/clock/rate_switch_bad.sh [NETLIST [WORK_DIR]]
-# Passes only if the rate switch check fails on a copy of the netlist with a broken clock mux.
+# Passes only if the rate switch check fails on two copies of the netlist: one with a
+# broken clock mux, and one in which a flop behind a clock gate is clocked through a
+# slow cell.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
 work=${2:-$root/build/checks/rate_switch_bad}
 mkdir -p "$work"
+passed=0
+failed=0
 
-if ! python3 "$root/tests/clock/break_mux.py" "$netlist" "$work/broken.v"; then
+# BROKEN MUX
+if python3 "$root/tests/clock/break_mux.py" "$netlist" "$work/broken.v"; then
+  status=0
+  "$root/tests/clock/rate_switch.sh" "$work/broken.v" "$work/run" >"$work/check.log" 2>&1 || status=$?
+  grep -E '^run [0-9]+: (ERROR|CHECK .*FAIL)' "$work/check.log" | head -12
+  grep -E '^run [0-9]+: CHECK .*FAIL' "$work/check.log"
+  grep -E '^(FIGURE|[0-9]+ passed)' "$work/check.log"
+  if [ "$status" -ne 0 ] && grep -q '^FIGURE shortest_phase_ns' "$work/check.log"; then
+    echo "rate switch on a broken mux: failed as expected"
+    passed=$((passed + 1))
+  else
+    echo "rate switch on a broken mux: FAIL, the broken mux was not caught (check exit $status)"
+    failed=$((failed + 1))
+  fi
+else
   echo "rate switch on a broken mux: FAIL, no broken netlist"
-  echo "0 passed, 1 failed"
-  exit 1
+  failed=$((failed + 1))
 fi
 
-status=0
-"$root/tests/clock/rate_switch.sh" "$work/broken.v" "$work/run" >"$work/check.log" 2>&1 || status=$?
-grep -E '^run [0-9]+: (ERROR|CHECK .*FAIL)' "$work/check.log" | head -12
-grep -E '^run [0-9]+: CHECK .*FAIL' "$work/check.log"
-grep -E '^(FIGURE|[0-9]+ passed)' "$work/check.log"
-if [ "$status" -ne 0 ] && grep -q '^FIGURE shortest_phase_ns' "$work/check.log"; then
-  echo "rate switch on a broken mux: failed as expected"
-  echo "1 passed, 0 failed"
-  exit 0
+# SLOW GATED FLOP
+# The slowed flop must be the probe of its kind, and its high phase must fail.
+if python3 "$root/tests/clock/slow_gated_flop.py" "$netlist" "$work/slowed.v" >"$work/slowed.txt"; then
+  cat "$work/slowed.txt"
+  flop=$(sed -n 's/^flop slowed: \(\S*\) .*/\1/p' "$work/slowed.txt")
+  status=0
+  "$root/tests/clock/rate_switch.sh" "$work/slowed.v" "$work/run_slowed" >"$work/check_slowed.log" 2>&1 || status=$?
+  grep -E '^(PROBES: probe|GATED|FIGURE|[0-9]+ passed)' "$work/check_slowed.log"
+  short=$(grep -cF " $flop/CLK high phase of " "$work/check_slowed.log")
+  probed=$(grep '^PROBES: probe for' "$work/check_slowed.log" | grep -cF ": $flop/CLK behind")
+  if [ "$status" -ne 0 ] && [ "$short" -gt 0 ] && [ "$probed" -eq 1 ]; then
+    echo "rate switch with a slowed gated flop: failed as expected, $short short high phases at $flop/CLK"
+    passed=$((passed + 1))
+  else
+    echo "rate switch with a slowed gated flop: FAIL, not caught at $flop/CLK (check exit $status, $short short phases)"
+    failed=$((failed + 1))
+  fi
+else
+  echo "rate switch with a slowed gated flop: FAIL, no slowed netlist"
+  failed=$((failed + 1))
 fi
-echo "rate switch on a broken mux: FAIL, the broken mux was not caught (check exit $status)"
-echo "0 passed, 1 failed"
-exit 1
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

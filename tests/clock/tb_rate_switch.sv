@@ -7,7 +7,6 @@ module tb_rate_switch;
   localparam real MIN_PHASE = 3.6;
   localparam real MAX_SWITCH_LR_CYCLES = 8.0;
   localparam int  SWITCHES = 3;             // each way
-  localparam int  PINS = 4;
   localparam real DRIVE_DELAY = 0.5;        // inputs change this long after a core edge
 
   logic         clk_bx = 1'b0;
@@ -72,17 +71,29 @@ module tb_rate_switch;
   end
 
   // PROBES
-  // The scan mux output of the core and clock pins behind it, found by instance
+  // The scan mux output of the core and clock pins behind it, found by instance.
+  // The include, written for each netlist, adds a flop behind each kind of clock
+  // gate and holds those gates open.
+  `include "gated_probes.svh"
+  localparam int PINS = 4 + GATED_PINS;
   wire core = dut.\u_scan_mux_core.u_drive .Y;
   wire gate_hr = dut.\u_clk_mux.u_gate_hr.u_cell .GCLK;
   wire gate_lr = dut.\u_clk_mux.u_gate_lr.u_cell .GCLK;
   wire [PINS-1:0] probe = {
+    gated_probe,
     dut.\g_bank[0].u_bank.u_sram_low.u_macro .B_CLK,
     dut.\u_reset_sync_core.stage2_q$_DFF_PN0_ .CLK,
     dut.\u_pkt_rx.pkt_ready_q$_DFF_PN0_ .CLK,
     core
   };
-  string probe_name [PINS] = '{"scan mux output", "pkt_ready_q/CLK", "reset sync stage2/CLK", "SRAM B_CLK"};
+  string probe_name [PINS];
+  initial begin
+    probe_name[0] = "scan mux output";
+    probe_name[1] = "pkt_ready_q/CLK";
+    probe_name[2] = "reset sync stage2/CLK";
+    probe_name[3] = "SRAM B_CLK";
+    for (int g = 0; g < GATED_PINS; g++) probe_name[4 + g] = gated_name[g];
+  end
 
   // PHASE MONITOR
   // Armed at the first core edge after the reset release, when the core clock starts.
@@ -215,6 +226,7 @@ module tb_rate_switch;
   initial begin
     real shortest;
     real ready_at;
+    int  silent;
 
     // Minimum reset lengths, released off the clock edges
     #(4 * 24.95 + 1.3) rst_bx_n = 1'b1;
@@ -248,19 +260,25 @@ module tb_rate_switch;
     end
 
     // PHASES
+    // A probe that never saw both phases fails the check, as a short phase does.
     shortest = 1.0e9;
+    silent = 0;
     for (int p = 0; p < PINS; p++) begin
       $display("PHASES %s: shortest high %0.4f ns, shortest low %0.4f ns", probe_name[p], min_high[p], min_low[p]);
+      if (min_high[p] >= 1.0e9 || min_low[p] >= 1.0e9) begin
+        silent++;
+        $display("ERROR %s has no full phase", probe_name[p]);
+      end
       if (min_high[p] < shortest) shortest = min_high[p];
       if (min_low[p] < shortest) shortest = min_low[p];
     end
-    if (short_phases == 0 && unknown_edges == 0 && shortest < 1.0e9) begin
+    if (short_phases == 0 && unknown_edges == 0 && silent == 0 && shortest < 1.0e9) begin
       passed++;
       $display("CHECK phases PASS shortest %0.4f ns", shortest);
     end else begin
       failed++;
-      $display("CHECK phases FAIL shortest %0.4f ns, %0d short phases, %0d unknown levels",
-               shortest, short_phases, unknown_edges);
+      $display("CHECK phases FAIL shortest %0.4f ns, %0d short phases, %0d unknown levels, %0d probes without phases",
+               shortest, short_phases, unknown_edges, silent);
     end
     $display("SUMMARY offset %0.3f shortest_phase_ns %0.4f switch_lr_cycles %0.3f", lr_offset, shortest, worst_switch);
     $display("rate switch at offset %0.3f: %0d passed, %0d failed", lr_offset, passed, failed);

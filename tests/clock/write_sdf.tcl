@@ -1,5 +1,6 @@
 # sta -no_init -exit tests/clock/write_sdf.tcl, with SSU_NETLIST and SSU_SDF set, and
 # SSU_SPEF and SSU_CORNER (slow or fast) for a routed netlist
+source [file join [file dirname [info script]] clock_gates.tcl]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow
 if {[info exists ::env(SSU_CORNER)]} {
@@ -28,12 +29,13 @@ if {[info exists ::env(SSU_SPEF)]} {
 
 # IDEAL NETWORKS
 # Before layout the clock and reset trees are single nets with thousands of pins,
-# which would put 6 to 20 ns on their drivers. Each such net is cut from its pins
-# here and given the load of a tree root instead, as the tree that layout builds
-# will present. The simulation itself runs on the whole netlist.
+# which would put 6 to 20 ns on their drivers. Each such net, and the output net
+# of every clock gate, is cut from its pins here and given the load of a tree root
+# instead, as the tree that layout builds will present. The simulation itself runs
+# on the whole netlist.
 set root_load 0.030
 set tree_drivers {}
-foreach pattern {u_scan_mux_core.u_drive/Y u_scan_mux_bx.u_drive/Y g_engine*.u_clk_gate.u_cell/GCLK
+foreach pattern {u_scan_mux_core.u_drive/Y u_scan_mux_bx.u_drive/Y
                  u_reset_sync_core.u_bypass/X u_reset_sync_bx.u_bypass/X} {
     set pins [get_pins -quiet $pattern]
     if {[llength $pins] == 0} {
@@ -41,6 +43,14 @@ foreach pattern {u_scan_mux_core.u_drive/Y u_scan_mux_bx.u_drive/Y g_engine*.u_c
         exit 1
     }
     lappend tree_drivers {*}$pins
+}
+set gates [clock_gates]
+if {![llength $gates]} {
+    puts "SDF: no clock gate in the netlist"
+    exit 1
+}
+foreach gate $gates {
+    lappend tree_drivers [get_pins $gate/GCLK]
 }
 foreach driver $tree_drivers {
     set net [get_nets -of_objects $driver]

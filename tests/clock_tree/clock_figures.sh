@@ -16,7 +16,7 @@ if [ ! -f "$def" ]; then
     exit 1
 fi
 mkdir -p "$out"
-rm -f "$out"/*.arrivals "$out"/figures.txt
+rm -f "$out"/*.arrivals "$out"/*.spef "$out"/figures.txt
 
 # PARASITICS
 # Extraction needs routed wires, and the SPEF files must be newer than the layout.

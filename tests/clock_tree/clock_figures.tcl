@@ -52,7 +52,10 @@ if {$step eq "measure"} {
             estimate_parasitics -placement
         }
         extract {
+            # The extraction stays in the database until it is read back as SPEF.
             extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $out_dir/${mode}_$corner.spef
+            read_spef $out_dir/${mode}_$corner.spef
         }
         *.spef {
             read_spef $parasitics
@@ -64,8 +67,9 @@ if {$step eq "measure"} {
 
     # TREES
     # Each tree is traced from its scan mux output through buffers, inverters and
-    # clock gates. A sequential cell reached on any pin but its clock stops the trace
-    # and is listed, since its arrival would not be a clock latency.
+    # clock gates, whatever their names. A sequential cell reached on any pin but its
+    # clock stops the trace and is listed, since its arrival would not be a clock
+    # latency. Sinks behind a clock gate of registers (u_clk_gate) are marked.
     proc is_sequential {instance} {
         foreach pin [get_pins -of_objects $instance] {
             if {[get_property $pin is_register_clock]} { return 1 }
@@ -78,9 +82,9 @@ if {$step eq "measure"} {
         set others {}
         set drivers {}
         set visited [dict create]
-        set front [list [get_pins $root]]
+        set front [list [list [get_pins $root] 0]]
         while {[llength $front]} {
-            set driver [lindex $front end]
+            lassign [lindex $front end] driver gated
             set front [lrange $front 0 end-1]
             lappend drivers $driver
             set net [get_nets -quiet -of_objects $driver]
@@ -91,11 +95,15 @@ if {$step eq "measure"} {
                 dict set visited $name 1
                 set instance [get_cells -of_objects $load]
                 if {[get_property $load is_register_clock]} {
-                    lappend sinks $load
+                    lappend sinks [list $load $gated]
                 } elseif {[is_sequential $instance]} {
                     lappend others $name
                 } else {
-                    lappend front {*}[get_pins -of_objects $instance -filter "direction == output"]
+                    set behind_gate [expr {$gated || ([get_property $instance ref_name] eq "sg13g2_slgcp_1"
+                        && [string match *u_clk_gate* [get_full_name $instance]])}]
+                    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+                        lappend front [list $output $behind_gate]
+                    }
                 }
             }
         }
@@ -198,14 +206,15 @@ if {$step eq "measure"} {
         if {[llength $bare]} {
             puts $record "unannotated $tree [llength $bare] [lindex $bare 0]"
         }
-        foreach pin $sinks {
+        foreach sink $sinks {
+            lassign $sink pin gated
             set arrival [clock_arrival $pin $clock]
             if {[llength $arrival] != 2} {
                 puts $record "unmeasured $tree [get_full_name $pin]"
                 continue
             }
             set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "macro" : "register"}]
-            puts $record "sink $tree [get_full_name $pin] $kind [join $arrival]"
+            puts $record "sink $tree [get_full_name $pin] $kind [join $arrival] $gated"
         }
     }
 
@@ -306,12 +315,14 @@ foreach mode $modes {
             set wrong_macros 0
             set low {}
             set high {}
+            set gated_sinks 0
             foreach sink $pins {
-                lassign $sink pin kind early late
-                if {![string is double -strict $late]} {
+                lassign $sink pin kind early late gated
+                if {![string is double -strict $late] || $gated ni {0 1}} {
                     miss "$label: unparsed arrival '$sink'"
                     continue
                 }
+                incr gated_sinks $gated
                 if {$kind eq "macro"} {
                     if {[string match */$macro_pin $pin]} { incr macros } else { incr wrong_macros }
                 }
@@ -327,7 +338,7 @@ foreach mode $modes {
             set insertion [lindex $high 1]
             judge clock_skew_${label}_ns $skew $max_skew ns
             judge clock_insertion_${label}_ns $insertion $max_insertion ns
-            lappend rows [list $mode $corner $tree [llength $pins] $macros \
+            lappend rows [list $mode $corner $tree [llength $pins] $gated_sinks $macros \
                 [lindex $low 1] [lindex $high 1] $skew [lindex $low 0] [lindex $high 0]]
         }
         dict set port_latency $mode $corner ports $ports
@@ -364,11 +375,11 @@ foreach corner $corners {
 # REPORT
 set report [open $out_dir/figures.txt w]
 puts $report "Clock trees: late arrival of the rising edge at every sink (ns)"
-puts $report [format "%-6s %-5s %-5s %6s %7s %8s %8s %7s  %s" mode corner tree sinks srams earliest latest skew "earliest sink / latest sink"]
+puts $report [format "%-6s %-5s %-5s %6s %6s %7s %8s %8s %7s  %s" mode corner tree sinks gated srams earliest latest skew "earliest sink / latest sink"]
 foreach row $rows {
-    lassign $row mode corner tree count macros low high skew low_pin high_pin
-    puts $report [format "%-6s %-5s %-5s %6d %7d %8.3f %8.3f %7.3f  %s / %s" \
-        $mode $corner $tree $count $macros $low $high $skew $low_pin $high_pin]
+    lassign $row mode corner tree count gated macros low high skew low_pin high_pin
+    puts $report [format "%-6s %-5s %-5s %6d %6d %7d %8.3f %8.3f %7.3f  %s / %s" \
+        $mode $corner $tree $count $gated $macros $low $high $skew $low_pin $high_pin]
 }
 puts $report ""
 puts $report "Core-clock latency at the frm_* and pkt_ready registers, lr minus hr (ns)"

@@ -26,8 +26,11 @@ awk -v moved="$moved" -v root="$root" '
 good_status=$?
 "$script_dir/clock_figures.sh" "$out/ssu_bad.def" "$out/bad" "$parasitics" > "$out/bad.rpt" 2>&1
 bad_status=$?
+# The moved pin has no wire on the root net, so an extraction of the bad layout
+# leaves that one net without parasitics. That failure is expected and set aside.
+edited_net='^FAIL (hr|lr|shift) (slow|fast) core: 1 nets without parasitics, such as the one of u_scan_mux_core\.u_drive/Y$'
 failed() {
-    grep '^FAIL ' "$1" | awk '{ print $2 }' | sort
+    grep '^FAIL ' "$1" | grep -vE "$edited_net" | awk '{ print $2 }' | sort
 }
 
 # VERDICT

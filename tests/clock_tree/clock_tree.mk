@@ -24,3 +24,18 @@ check-clock-tree-estimate:
 	    $(LAYOUT_RUN) tests/clock_tree/write_def.tcl > $(CLOCK_TREE_BUILD)/estimate/write_def.log 2>&1 \
 	    || (cat $(CLOCK_TREE_BUILD)/estimate/write_def.log; exit 1)
 	tests/clock_tree/clock_figures.sh $(CLOCK_TREE_BUILD)/estimate/cts.def $(CLOCK_TREE_BUILD)/estimate placement
+
+# CLOCK PHASES
+# The shortest high and low phase of the core clock at every flop behind a clock
+# gate, in hr and lr at both corners, from the layout as it stands. The layout's
+# build folder gives the parasitics (handoff/ssu_slow.spef and ssu_fast.spef).
+CLOCK_PHASES_LAYOUT ?= $(BUILD)
+CLOCK_PHASES_BUILD ?= build/phases
+
+.PHONY: check-clock-phases check-clock-phases-bad
+
+check-clock-phases:
+	tests/clock_tree/clock_phases.sh $(CLOCK_TREE_DEF) $(CLOCK_PHASES_LAYOUT) $(CLOCK_PHASES_BUILD)
+
+check-clock-phases-bad:
+	tests/clock_tree/clock_phases_bad.sh $(CLOCK_TREE_DEF) $(CLOCK_PHASES_LAYOUT) $(CLOCK_PHASES_BUILD)/bad
