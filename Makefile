@@ -24,7 +24,7 @@ place: $(BUILD)/placed.def
 # never on a new date alone.
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
+    flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl $(SCAN_SWAP)
 INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/gates.tcl flow/spares.tcl $(SCAN_STITCH)
 INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
 INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
@@ -112,8 +112,8 @@ SIGNOFF_OUT := build/signoff/ssu
 IDLE_CONFIG := signoff/ssu_idle.toml
 IDLE_SIGNOFF_OUT := build/signoff/ssu_idle
 OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
-    check-clock-tree check-clock-phases check-handoff check-gates enable-duty check-antenna-strict \
-    check-antenna-strict-bad
+    check-clock-tree check-clock-phases check-pins check-pins-bad check-handoff check-gates enable-duty \
+    check-antenna-strict check-antenna-strict-bad
 ANALYSIS_STEPS := ir-maps power-summary power-compare scan-figures picture-units picture-final
 
 .PHONY: signoff
@@ -131,7 +131,7 @@ signoff: gds handoff equiv
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
-CI_STEPS := function check-gates enable-duty check-antenna-strict-bad place early equiv check-floorplan check-scan check-sram-inputs
+CI_STEPS := function check-gates enable-duty check-antenna-strict-bad place early equiv check-floorplan check-pins check-scan check-sram-inputs
 
 ci:
 	@passed=0; failed=0; \

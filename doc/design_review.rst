@@ -274,3 +274,84 @@ The lesser points were taken into the plan before the change was made:
 - A host written for release 1.0 clears the lock with every K or rate write, since
   every control write carries the lock bit. The interface and integration notes
   say so.
+
+Revision C: power recovery
+--------------------------
+
+The plan of revision C, a full-layer revision that folds the cone-table lock into
+the RTL and gates the clocks of the cone table and the result queue, was reviewed
+in the same way against the requirements, the plan and release 1.1's
+specification, RTL, constraints, clock-tree and requirement 8 scripts, power
+analysis and the Liberty of the gate cell. Cases were worked by reading. The
+functional cases held: cone writes under the lock, queue writes and reads, the
+rate switch, each reset, scan shift and capture, and the four-state check, since
+every new enable is built from reset flops and every gate is open in
+``test_mode``. Enable timing, insertion delay with one more stage, the ``frm_*``
+latency between modes and hold in ``lr`` and ``shift`` were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The routed low phase of the core clock was 3.613 ns, so the high phase at the
+       registers is about 3.65 ns. ``sg13g2_slgcp_1`` rises slower than it falls at the slow
+       corner (33 ps at 23 fF, 87 ps at 108 fF), so a queue gate that drives eleven leaf
+       buffers leaves about 3.56 ns at its flops, and a gate behind an engine gate loses it
+       twice. The synthesized-netlist check treated only the engine gates' outputs as ideal,
+       and both requirement 8 checks probed only ungated pins, so both would still pass. The
+       release's engine gates were never measured.
+     - serious
+     - No gate sits behind another gate. Each gate is moved to the median of its flops after
+       global placement and drives one ``sg13g2_buf_2`` beside it, the smallest load a stage
+       can offer, and the tree starts at that buffer. Before layout every gated clock net is
+       cut and given a tree root's load. Both requirement 8 runs probe one flop behind each
+       kind of gate, and a timer report gives the shortest high and low phase at every gated
+       flop in ``hr`` and ``lr`` at both corners. Release 1.1's engine gates were measured the
+       same way.
+     - check-req8 and check-req8-routed with the gated probes, check-clock-phases and
+       check-clock-phases-bad, all in ``make signoff``; release 1.1's engine gates in run r10
+   * - C2
+     - Once revision B is in the sources, only commit 4c214f1 builds release 1.1's layout, so
+       a clean checkout of revision C has no release 1.1 netlist to measure idle power on, and
+       a comparison inside ``make signoff`` cannot run.
+     - moderate
+     - Release 1.1's idle power is measured once from a clean build of 4c214f1, with the
+       window configuration in a scratch copy, and recorded with the window and the layout's
+       DEF hash. Its figures by unit and kind are kept in runs/power_release_1_1.csv, written
+       by the comparison script. Revision C's idle configuration holds a goal of 0.7 times
+       that figure.
+     - the sign-off of signoff/ssu_idle.toml and power-compare in ``make signoff``; the
+       baseline in run r10
+   * - C3
+     - The plan removes the load multiplexers of both queues behind their gates. Every gate
+       is open in ``test_mode``, and the testbench runs requests through the block on
+       ``clk_scan`` in test mode, so a result-queue entry without its write condition is
+       overwritten at every edge and a word leaves with the wrong tag. This was seen when the
+       testbench failed on a first version of the RTL.
+     - moderate
+     - The request and result queues keep their write as a load condition behind the gate;
+       only the cone entries lose theirs. The area saving is about 14,500 um2 where the plan
+       expected 30,000, and the starting utilization stays inside 52 +- 1%.
+     - test=resets, whose test-mode part checks every word's tag; enable-duty and
+       check-gates, which compare each gated register with a shadow copy loaded on the
+       ungated write
+
+The lesser points were taken into the plan before the RTL was written:
+
+- The 11.1 mW that the plan names is the cone table and the whole packer, not the
+  queue alone. Power by unit for release 1.1 and revision C is compared in
+  runs/ for both windows.
+- The output word register loads in about 80% of workload cycles, so the rule of
+  the plan leaves it ungated. The specification's table gives every register
+  group with a load enable, its duty on both windows and the reason for each
+  decision.
+- Removing load multiplexers moves the starting utilization towards the floorplan
+  check's lower edge of 51%. The plan now says when the outline is derived again.
+- The idle goal was checked against its floor: the map writes and the ``clk_bx``
+  side stay.

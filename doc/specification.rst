@@ -326,6 +326,12 @@ later syntheses. The margins are 10.08 um at the west and east edges and
 7.56 um at the north and south edges, for a die of 1,962.72 x 1,232.28 um
 (2,418,619 um2, against the limit of 2,430,000 um2).
 
+The outline stands while the starting utilization stays inside 52 +- 1%, and is
+derived again at 52% and 1.6:1 only below that. Revision C's netlist, with the
+clock gates and without the cone entries' load multiplexers, has 372,821 um2 of
+cells and adds 66,532 um2 in the scan swap, which starts at 51.15%, so the
+outline, the pins and the macro rows are those of release 1.0.
+
 The macros stand in two columns of four, flush with the south core edge. Each
 column has a 60 um side channel on its outer side. In a bank the lower macro is
 mirrored (MX) with its pins up and the upper one (R0) faces it with its pins
@@ -356,6 +362,17 @@ muxes, with a skew bound of 0.3 ns. They use ``sg13g2_buf_2``, ``_8`` and ``_16`
 and the inverters, and leave out ``sg13g2_buf_4``, whose rise is 20 to 35 ps
 slower than its fall at the slow corner and would narrow the high phase of the
 core clock at every stage (requirement 8). A leaf drives at most 7 registers.
+
+The register clock gates (section Clock gates) are moved to the median of their
+flops after global placement, so that each gated net is short. Before the trees
+are built each gate is given one ``sg13g2_buf_2`` beside it, and the tree behind
+the gate starts at that buffer. The gate cell rises slower than it falls, more so
+the larger its load, and its slow rise also delays the rise through the next
+stage, both of which narrow the high phase of the clock at every flop behind it.
+The buffer's input is the smallest load a stage can offer. Gated and ungated
+sinks are balanced together by the tree builder. The shortest high and low
+phase at every gated flop is reported in ``hr`` and ``lr`` at both corners, with
+the same limit of 3.6 ns as requirement 8.
 
 Every build ends with an ECO stage on the routed database. It loads the three
 modes at both corners with extracted wires, repairs whatever misses setup,

@@ -9,6 +9,29 @@ set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
     u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
     u_scan_mux_core.u_mux u_scan_mux_core.u_inv u_scan_mux_core.u_drive u_scan_mux_bx.u_mux u_scan_mux_bx.u_inv u_scan_mux_bx.u_drive}]
 
+# GATE OUTPUT STAGE
+# The gate cell rises slower than it falls, the more so the more it drives, and its
+# slow rise also delays the rise through the next stage, which together narrow the
+# high phase at every flop behind it. Each gate therefore drives one sg13g2_buf_2
+# beside it, whose input is the smallest load that a stage can offer, and the tree
+# starts at that buffer.
+set gate_stages 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {u_clk_gate} [$inst getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    insert_buffer -net [$gated_net getName] -buffer_cell sg13g2_buf_2 -buffer_name gate_stage -net_name gate_clock
+    set stage [[[$inst findITerm GCLK] getNet] getITerms]
+    foreach iterm $stage {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$inst getLocation] x y
+        [$iterm getInst] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+    incr gate_stages
+}
+puts "cts: $gate_stages gates drive an sg13g2_buf_2 each"
+detailed_placement
+
 # MODES AND CORNERS
 # Every mode is loaded at the slow and the fast corner before the tree is built, so
 # the clk_lr side of the clock mux is balanced as the clk_hr side is, and hold is

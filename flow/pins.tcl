@@ -1,8 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 proc ports_matching {pattern} {
     set names {}
@@ -13,36 +9,34 @@ proc ports_matching {pattern} {
     return [lsort -dictionary $names]
 }
 
-# CLOCKS
-# At the middle of the north edge, clk_hr next to clk_lr, near the clock mux and both scan muxes.
-set clock_x [expr {$die_x1 / 2.0 - 1.5 * $clock_pin_pitch}]
-set clock_span [list [expr {$clock_x - $clock_pin_pitch}] [expr {$clock_x + 4 * $clock_pin_pitch}]]
-foreach clock {clk_bx clk_hr clk_lr clk_scan} {
-    place_pin -pin_name $clock -layer Metal4 -location [list $clock_x $die_y1] -force_to_die_boundary
-    set clock_x [expr {$clock_x + $clock_pin_pitch}]
-}
-
-# EDGES BY INTERFACE
-set west_ports [ports_matching {^(stub_in|stub_bc0|hit_in)}]
-set east_ports [ports_matching {^(hit_out|frm_)}]
-set north_ports [ports_matching {^(pkt_|rst_|test_mode|scan_)}]
-# The side edges' pins stand beside the north band, above the macro columns. A pin
-# lower down would need a wire up the side channel, which carries the write data.
-set column_top 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set column_top [expr {max($column_top, [[$inst getBBox] yMax] / double($dbu))}]
+# PIN ORDER
+# The pins stand where release 1.0's pin placer put them, which the chip top has
+# planned against since the floorplan freeze: on the north half of the west and
+# east edges beside the north band (Metal3, Metal5), and along the north edge
+# (Metal2, Metal4) with the four clock pins at its middle, clk_hr next to clk_lr.
+# Each pin is 0.2 um wide and 0.72 um deep, centred at the point that the file gives.
+set pin_file flow/pin_order.csv
+set pin_shapes {Metal2 {0.2 0.72} Metal4 {0.2 0.72} Metal3 {0.72 0.2} Metal5 {0.72 0.2}}
+set signal_ports [ports_matching {.}]
+set listed {}
+set channel [open $pin_file]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || $line eq "pin,edge,layer,x_um,y_um"} continue
+    lassign [split $line ,] name edge layer x y
+    if {![dict exists $pin_shapes $layer] || ![string is double -strict $x] || ![string is double -strict $y]} {
+        error "pins: $pin_file: line not understood: $line"
     }
+    if {$name ni $signal_ports} {
+        error "pins: $pin_file names $name, which is no signal port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_shapes $layer]
+    lappend listed $name
 }
-set side_pins_y0 [expr {max($die_y1 / 2.0, $column_top + 10.0)}]
-set side_pins_y1 [expr {$die_y1 - 20.0}]
-set_io_pin_constraint -pin_names $west_ports -region left:$side_pins_y0-$side_pins_y1
-set_io_pin_constraint -pin_names $east_ports -region right:$side_pins_y0-$side_pins_y1
-set_io_pin_constraint -pin_names $north_ports -region top:*
-
-# No other pin may stand between the clock pins.
-place_pins -hor_layers $west_layers -ver_layers $north_layers -exclude bottom:* \
-    -exclude top:[join $clock_span -] -corner_avoidance 20.0
+close $channel
+if {[llength $listed] != [llength [lsort -unique $listed]]} {
+    error "pins: $pin_file names a pin twice"
+}
+puts "pins: [llength $listed] pins placed from $pin_file"
 
 # PIN CHECK
 set unplaced [lmap bterm [$block getBTerms] {

@@ -51,7 +51,6 @@ set tie_group 8                ;# tied macro pins that share one tie cell
 # PINS
 set west_layers {Metal3 Metal5}
 set north_layers {Metal2 Metal4}
-set clock_pin_pitch 4.8
 
 # POWER GRID
 set rail_width 0.44

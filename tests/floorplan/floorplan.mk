@@ -22,3 +22,16 @@ check-floorplan: $(FLOORPLAN_CHECK_INPUTS)
 check-floorplan-bad: $(FLOORPLAN_CHECK_INPUTS)
 	tests/floorplan/check_floorplan_bad.sh build/ssu/placed.def $(FLOORPLAN_CHECK_BUILD)/floorplan.def \
 	    $(FLOORPLAN_CHECK_BUILD)/global_place.def build/ssu/scan_chains.txt $(FLOORPLAN_CHECK_BUILD)/bad
+
+# PIN ORDER
+# The pins of a layout against the frozen pin order, flow/pin_order.csv: the final
+# layout where it exists, else the placed one.
+PINS_DEF ?= $(firstword $(wildcard build/ssu/final/ssu.def) build/ssu/placed.def)
+
+.PHONY: check-pins check-pins-bad
+
+check-pins:
+	tests/floorplan/check_pins.sh $(PINS_DEF) build/checks/pins
+
+check-pins-bad:
+	tests/floorplan/check_pins_bad.sh $(PINS_DEF) build/checks/pins_bad
