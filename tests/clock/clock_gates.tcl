@@ -48,16 +48,18 @@ proc is_sequential {instance} {
 # The register clock pins that a clock pin drives through buffers, inverters and,
 # unless stop_at_gates is set, clock gates. A sequential cell reached on any other
 # pin ends the trace there. Returns the register clock pins, the gates reached,
-# the other sequential pins and the output pins passed.
+# the other sequential pins, the output pins passed and the register clock pins
+# behind a gate of registers (u_clk_gate).
 proc trace_clock {root stop_at_gates} {
     set sinks {}
     set gates {}
     set others {}
     set drivers {}
+    set gated {}
     set visited [dict create]
-    set front [list [get_pins $root]]
+    set front [list [list [get_pins $root] 0]]
     while {[llength $front]} {
-        set driver [lindex $front end]
+        lassign [lindex $front end] driver behind_gate
         set front [lrange $front 0 end-1]
         lappend drivers $driver
         set net [get_nets -quiet -of_objects $driver]
@@ -69,19 +71,24 @@ proc trace_clock {root stop_at_gates} {
             set instance [get_cells -of_objects $load]
             if {[get_property $load is_register_clock]} {
                 lappend sinks $load
+                if {$behind_gate} { lappend gated $load }
                 continue
             }
+            set next $behind_gate
             if {[get_property $instance ref_name] eq "sg13g2_slgcp_1"} {
                 lappend gates [get_full_name $instance]
                 if {$stop_at_gates} continue
+                if {[string match *u_clk_gate* [get_full_name $instance]]} { set next 1 }
             } elseif {[is_sequential $instance]} {
                 lappend others $name
                 continue
             }
-            lappend front {*}[get_pins -of_objects $instance -filter "direction == output"]
+            foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+                lappend front [list $output $next]
+            }
         }
     }
-    list $sinks $gates $others $drivers
+    list $sinks $gates $others $drivers $gated
 }
 
 # The pins behind a gate, and the gates behind it apart

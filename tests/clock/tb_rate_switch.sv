@@ -7,7 +7,7 @@ module tb_rate_switch;
   localparam real MIN_PHASE = 3.6;
   localparam real MAX_SWITCH_LR_CYCLES = 8.0;
   localparam int  SWITCHES = 3;             // each way
-  localparam real DRIVE_DELAY = 0.5;        // inputs change this long after a core edge
+  localparam real DRIVE_DELAY = 0.5;        // inputs change this long after the packet port clock edge
 
   logic         clk_bx = 1'b0;
   logic         clk_hr = 1'b0;
@@ -144,14 +144,19 @@ module tb_rate_switch;
     return {2'b01, 6'd32, 21'd0, rate, 2'd1};
   endfunction
 
-  // Drives one packet and returns the time of the core edge that takes it.
+  // Drives one packet and returns the time of the edge that takes it. The
+  // inputs change after the clock at the packet port's registers, as the port
+  // budgets count from there: timed from the scan mux output instead, a routed
+  // tree with a later arrival at the packet register saw a setup miss.
+  wire port_clock = dut.\u_pkt_rx.pkt_ready_q$_DFF_PN0_ .CLK;
+
   task automatic send(input logic [31:0] word, output real taken_at);
-    @(posedge core);
+    @(posedge port_clock);
     #(DRIVE_DELAY);
     pkt_data = word;
     pkt_valid = 1'b1;
     forever begin
-      @(posedge core);
+      @(posedge port_clock);
       if (pkt_ready === 1'b1) break;
     end
     taken_at = $realtime;

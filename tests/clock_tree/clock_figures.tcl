@@ -18,97 +18,8 @@ set tree_roots [dict create core u_scan_mux_core.u_mux/X bx u_scan_mux_bx.u_mux/
 set tree_macro_pins [dict create core B_CLK bx A_CLK]
 
 if {$step eq "measure"} {
-    set def_file $::env(CLOCK_FIGURES_DEF)
-    set mode $::env(CLOCK_FIGURES_MODE)
-    set corner $::env(CLOCK_FIGURES_CORNER)
-    set parasitics $::env(CLOCK_FIGURES_PARASITICS)
-    set out_dir $::env(CLOCK_FIGURES_OUT)
-    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
-    set_thread_count 1
-
-    # LIBRARIES AND LAYOUT
-    set corner_libs [dict create \
-        slow [list sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C] \
-        fast [list sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C]]
-    lassign [dict get $corner_libs $corner] cell_lib macro_corner
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_sram/lef/$macro_master.lef
-    read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-    read_liberty $kit/sg13g2_sram/lib/${macro_master}_$macro_corner.lib
-    read_def $def_file
-
-    # CONSTRAINTS
-    set ::clock_tree_built 1
-    read_sdc constraints/ssu_$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # PARASITICS
-    switch -glob -- $parasitics {
-        placement {
-            source $platform/setRC.tcl
-            estimate_parasitics -placement
-        }
-        extract {
-            # The extraction stays in the database until it is read back as SPEF.
-            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-            write_spef $out_dir/${mode}_$corner.spef
-            read_spef $out_dir/${mode}_$corner.spef
-        }
-        *.spef {
-            read_spef $parasitics
-        }
-        default {
-            error "unknown parasitics source '$parasitics'"
-        }
-    }
-
-    # TREES
-    # Each tree is traced from its scan mux output through buffers, inverters and
-    # clock gates, whatever their names. A sequential cell reached on any pin but its
-    # clock stops the trace and is listed, since its arrival would not be a clock
-    # latency. Sinks behind a clock gate of registers (u_clk_gate) are marked.
-    proc is_sequential {instance} {
-        foreach pin [get_pins -of_objects $instance] {
-            if {[get_property $pin is_register_clock]} { return 1 }
-        }
-        return 0
-    }
-
-    proc trace_tree {root} {
-        set sinks {}
-        set others {}
-        set drivers {}
-        set visited [dict create]
-        set front [list [list [get_pins $root] 0]]
-        while {[llength $front]} {
-            lassign [lindex $front end] driver gated
-            set front [lrange $front 0 end-1]
-            lappend drivers $driver
-            set net [get_nets -quiet -of_objects $driver]
-            if {$net eq ""} continue
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                set name [get_full_name $load]
-                if {[dict exists $visited $name]} continue
-                dict set visited $name 1
-                set instance [get_cells -of_objects $load]
-                if {[get_property $load is_register_clock]} {
-                    lappend sinks [list $load $gated]
-                } elseif {[is_sequential $instance]} {
-                    lappend others $name
-                } else {
-                    set behind_gate [expr {$gated || ([get_property $instance ref_name] eq "sg13g2_slgcp_1"
-                        && [string match *u_clk_gate* [get_full_name $instance]])}]
-                    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                        lappend front [list $output $behind_gate]
-                    }
-                }
-            }
-        }
-        list $sinks $others $drivers
-    }
+    source [file join [file dirname [info script]] .. clock clock_gates.tcl]
+    source [file join [file dirname [info script]] read_layout.tcl]
 
     # ARRIVALS
     # The rise at each sink from the clock's rising edge, early and late, in ns.
@@ -126,15 +37,18 @@ if {$step eq "measure"} {
     }
 
     # PORT REGISTERS
-    proc fanin_registers {net} {
+    # The first registers met from a net through logic, against the signal flow
+    # (input) or with it (output)
+    proc next_registers {net direction} {
+        set far_side [dict get {input output output input} $direction]
         set found {}
         set visited [dict create]
         set front [list $net]
         while {[llength $front]} {
             set net [lindex $front end]
             set front [lrange $front 0 end-1]
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                set instance [get_cells -of_objects $driver]
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == $far_side"] {
+                set instance [get_cells -of_objects $pin]
                 set name [get_full_name $instance]
                 if {[dict exists $visited $name]} continue
                 dict set visited $name 1
@@ -142,33 +56,8 @@ if {$step eq "measure"} {
                     lappend found $instance
                     continue
                 }
-                foreach input [get_pins -of_objects $instance -filter "direction == input"] {
-                    set next [get_nets -quiet -of_objects $input]
-                    if {$next ne ""} { lappend front $next }
-                }
-            }
-        }
-        return $found
-    }
-
-    proc fanout_registers {net} {
-        set found {}
-        set visited [dict create]
-        set front [list $net]
-        while {[llength $front]} {
-            set net [lindex $front end]
-            set front [lrange $front 0 end-1]
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                set instance [get_cells -of_objects $load]
-                set name [get_full_name $instance]
-                if {[dict exists $visited $name]} continue
-                dict set visited $name 1
-                if {[is_sequential $instance]} {
-                    lappend found $instance
-                    continue
-                }
-                foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                    set next [get_nets -quiet -of_objects $output]
+                foreach onward [get_pins -of_objects $instance -filter "direction == $direction"] {
+                    set next [get_nets -quiet -of_objects $onward]
                     if {$next ne ""} { lappend front $next }
                 }
             }
@@ -192,10 +81,19 @@ if {$step eq "measure"} {
         if {[regexp {^\s*(\S+/\S+)\s*$} $line -> pin]} { lappend unannotated [string map {\\ {}} $pin] }
     }
 
+    # TREES
+    # Each tree is traced from its scan mux output through buffers, inverters and
+    # clock gates, whatever their names. A sequential cell reached on any pin but its
+    # clock stops the trace and is listed, since its arrival would not be a clock
+    # latency. Sinks behind a clock gate of registers (u_clk_gate) are marked.
     set clocks [dict create core [dict get $core_clocks $mode] bx [dict get $bx_clocks $mode]]
     dict for {tree root} $tree_roots {
         set clock [dict get $clocks $tree]
-        lassign [trace_tree $root] sinks others drivers
+        lassign [trace_clock $root 0] sinks gates others drivers gated_pins
+        set behind_gate [dict create]
+        foreach pin $gated_pins {
+            dict set behind_gate $pin 1
+        }
         puts $record "tree $tree $clock [llength $sinks]"
         foreach name $others {
             puts $record "other $tree $name"
@@ -206,8 +104,8 @@ if {$step eq "measure"} {
         if {[llength $bare]} {
             puts $record "unannotated $tree [llength $bare] [lindex $bare 0]"
         }
-        foreach sink $sinks {
-            lassign $sink pin gated
+        foreach pin $sinks {
+            set gated [dict exists $behind_gate $pin]
             set arrival [clock_arrival $pin $clock]
             if {[llength $arrival] != 2} {
                 puts $record "unmeasured $tree [get_full_name $pin]"
@@ -223,9 +121,9 @@ if {$step eq "measure"} {
     }
     set port_registers {}
     foreach port [get_ports {frm_data[*] frm_valid pkt_ready}] {
-        lappend port_registers {*}[fanin_registers [port_net $port]]
+        lappend port_registers {*}[next_registers [port_net $port] input]
     }
-    lappend port_registers {*}[fanout_registers [port_net [get_ports frm_ready]]]
+    lappend port_registers {*}[next_registers [port_net [get_ports frm_ready]] output]
     set names [lsort -unique [lmap instance $port_registers { get_full_name $instance }]]
     puts $record "port_registers [llength $names]"
     foreach name $names {

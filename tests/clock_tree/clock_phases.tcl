@@ -1,41 +1,5 @@
 source [file join [file dirname [info script]] .. clock clock_gates.tcl]
-set def_file $::env(CLOCK_PHASES_DEF)
-set mode $::env(CLOCK_PHASES_MODE)
-set corner $::env(CLOCK_PHASES_CORNER)
-set parasitics $::env(CLOCK_PHASES_PARASITICS)
-set out_dir $::env(CLOCK_PHASES_OUT)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set_thread_count 1
-
-# LIBRARIES AND LAYOUT
-set corner_libs [dict create \
-    slow [list sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C] \
-    fast [list sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C]]
-lassign [dict get $corner_libs $corner] cell_lib macro_corner
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$macro_master.lef
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/${macro_master}_$macro_corner.lib
-read_def $def_file
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc constraints/ssu_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# PARASITICS
-if {$parasitics eq "extract"} {
-    # The extraction stays in the database until it is read back as SPEF.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    file mkdir $out_dir
-    write_spef $out_dir/${mode}_$corner.spef
-    read_spef $out_dir/${mode}_$corner.spef
-} else {
-    read_spef $parasitics
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 sta::with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
 set unannotated [dict create]
 foreach line [split $annotation \n] {

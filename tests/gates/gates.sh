@@ -9,7 +9,6 @@ rtl=${1:-$root/rtl}
 work=${2:-$root/build/checks/gates}
 shares=${3:-$work/gate_shares.txt}
 source_dir=${4:-$root}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 jobs=4
 
 fail() {
@@ -43,42 +42,19 @@ BIND
 
 # FILE LIST
 # The design's files taken from RTL_DIR, then the bench, the monitor and the bind
-listed() {
-  python3 -c 'import json, sys
-entry = json.load(open(sys.argv[1]))
-for key in sys.argv[2:]:
-    entry = entry[key]
-print("\n".join(entry))' "$source_dir/design.json" "$@"
-}
-
-design_files=$(listed files) || fail "no design files in design.json"
-bench_files=$(listed bench files) || fail "no bench files in design.json"
-sources=()
-for file in $design_files; do
-  [ -s "$rtl/$(basename "$file")" ] || fail "missing RTL file $rtl/$(basename "$file")"
-  sources+=("$rtl/$(basename "$file")")
-done
-for file in $bench_files; do
-  [ -s "$source_dir/$file" ] || fail "missing bench file $source_dir/$file"
-  sources+=("$source_dir/$file")
-done
-printf '%s\n' -DFUNCTIONAL \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "${sources[@]}" \
+source "$root/tests/gates/bench_files.sh"
+write_bench_files "$rtl" "$source_dir" "$work/files.f" \
   "$root/tests/gates/ssu_gate_monitor.sv" \
   "$work/ssu_gate_bind.sv" \
   "$root/tests/gates/ssu_gate_load_pkg.sv" \
   "$root/tests/gates/ssu_gate_probe.sv" \
   "$root/tests/gates/ssu_gate_rule.sv" \
   "$root/tests/gates/ssu_gate_load_monitor.sv" \
-  "$root/tests/gates/ssu_gate_load_bind.sv" >"$work/files.f"
+  "$root/tests/gates/ssu_gate_load_bind.sv"
 
 # SIMULATIONS
 # Every run of the bench, as design.json lists them
-mapfile -t runs < <(listed bench plusargs)
+mapfile -t runs < <(design_list "$source_dir/design.json" bench plusargs)
 [ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
 for index in "${!runs[@]}"; do
   (

@@ -7,7 +7,6 @@ rtl=${1:-$root/rtl}
 work=${2:-$root/build/power/enable_duty}
 result=${3:-$root/build/power/enable_duty.txt}
 bind_file=${4:-$root/tests/power/ssu_enable_bind.sv}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
   echo "enable duty: FAIL, $1"
@@ -45,37 +44,12 @@ groups=(
 )
 
 # FILE LIST
-listed() {
-  python3 -c 'import json, sys
-entry = json.load(open(sys.argv[1]))
-for key in sys.argv[2:]:
-    entry = entry[key]
-print("\n".join(entry))' "$root/design.json" "$@"
-}
-
-design_files=$(listed files) || fail "no design files in design.json"
-bench_files=$(listed bench files) || fail "no bench files in design.json"
-sources=()
-for file in $design_files; do
-  [ -s "$rtl/$(basename "$file")" ] || fail "missing RTL file $rtl/$(basename "$file")"
-  sources+=("$rtl/$(basename "$file")")
-done
-for file in $bench_files; do
-  [ -s "$root/$file" ] || fail "missing bench file $root/$file"
-  sources+=("$root/$file")
-done
-printf '%s\n' -DFUNCTIONAL \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "${sources[@]}" \
-  "$root/tests/power/ssu_enable_monitor.sv" \
-  "$bind_file" >"$work/files.f"
+source "$root/tests/gates/bench_files.sh"
+write_bench_files "$rtl" "$root" "$work/files.f" "$root/tests/power/ssu_enable_monitor.sv" "$bind_file"
 
 # WORKLOAD RUN
 # The idle window lies after the last configuration write and before the first request.
-workload=$(listed bench plusargs | grep -E '(^| )\+test=workload( |$)')
+workload=$(design_list "$root/design.json" bench plusargs | grep -E '(^| )\+test=workload( |$)')
 [ "$(echo "$workload" | grep -c .)" -eq 1 ] || fail "no single workload run in design.json"
 log=$work/workload.log
 status=0

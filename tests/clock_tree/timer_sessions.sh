@@ -1,0 +1,35 @@
+# TIMER SESSIONS
+# Sourced by clock_figures.sh and clock_phases.sh. The functions read the caller's
+# def, out, parasitics (spef, extract or placement), spef_dir and jobs.
+
+# Both corners' SPEF files in spef_dir, and newer than the layout
+current_spef() {
+    [ -f "$spef_dir/ssu_slow.spef" ] && [ -f "$spef_dir/ssu_fast.spef" ] \
+        && [ "$spef_dir/ssu_slow.spef" -nt "$def" ] && [ "$spef_dir/ssu_fast.spef" -nt "$def" ]
+}
+
+routed() {
+    awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && /ROUTED/ { found = 1; exit } END { exit !found }' "$1"
+}
+
+session() {
+    local script=$1 label=$2 mode=$3 corner=$4 source=$parasitics
+    if [ "$source" = spef ]; then
+        source=$spef_dir/ssu_$corner.spef
+    fi
+    TIMER_DEF=$def TIMER_MODE=$mode TIMER_CORNER=$corner TIMER_PARASITICS=$source TIMER_OUT=$out \
+        timeout 1800 openroad -no_init -exit "$script" > "$out/${mode}_$corner.log" 2>&1
+    local status=$?
+    [ $status -eq 0 ] || echo "$label: session $mode $corner exit $status, see $out/${mode}_$corner.log"
+}
+
+# run_sessions SCRIPT LABEL MODE CORNER [MODE CORNER]...
+# One session of the timer per mode and corner, each on one thread, with its log in
+# out/MODE_CORNER.log. LABEL starts the messages.
+run_sessions() {
+    local script=$1 label=$2
+    shift 2
+    export -f session
+    export def out parasitics spef_dir
+    printf '%s %s\n' "$@" | xargs -P "$jobs" -L 1 bash -c 'session "$0" "$1" "$2" "$3"' "$script" "$label"
+}
