@@ -307,9 +307,10 @@ latency between modes and hold in ``lr`` and ``shift`` were worked and held.
        and both requirement 8 checks probed only ungated pins, so both would still pass. The
        release's engine gates were never measured.
      - serious
-     - No gate sits behind another gate. Each gate is moved to the median of its flops after
-       global placement and drives one ``sg13g2_buf_2`` beside it, the smallest load a stage
-       can offer, and the tree starts at that buffer. Before layout every gated clock net is
+     - No gate sits behind another gate. Each gate drives one ``sg13g2_buf_2``, an output
+       stage in its wrapper and the smallest load a stage can offer, and the tree starts at
+       that buffer. Gate and stage are moved to the median of their flops after global
+       placement. Before layout every gated clock net is
        cut and given a tree root's load. Both requirement 8 runs probe one flop behind each
        kind of gate, and a timer report gives the shortest high and low phase at every gated
        flop in ``hr`` and ``lr`` at both corners. Release 1.1's engine gates were measured the

@@ -363,16 +363,27 @@ and the inverters, and leave out ``sg13g2_buf_4``, whose rise is 20 to 35 ps
 slower than its fall at the slow corner and would narrow the high phase of the
 core clock at every stage (requirement 8). A leaf drives at most 7 registers.
 
-The register clock gates (section Clock gates) are moved to the median of their
-flops after global placement, so that each gated net is short. Before the trees
-are built each gate is given one ``sg13g2_buf_2`` beside it, and the tree behind
-the gate starts at that buffer. The gate cell rises slower than it falls, more so
-the larger its load, and its slow rise also delays the rise through the next
-stage, both of which narrow the high phase of the clock at every flop behind it.
-The buffer's input is the smallest load a stage can offer. Gated and ungated
-sinks are balanced together by the tree builder. The shortest high and low
-phase at every gated flop is reported in ``hr`` and ``lr`` at both corners, with
-the same limit of 3.6 ns as requirement 8.
+A register clock gate (section Clock gates) drives one ``sg13g2_buf_2``, its
+output stage inside ``ssu_clk_gate``, and the tree behind the gate starts at that
+buffer. The gate cell rises slower than it falls, more so the larger its load,
+and its slow rise also delays the rise through the next stage, both of which
+narrow the high phase of the clock at every flop behind it. The buffer's input is
+the smallest load that a stage can offer, and repair leaves it as it is. The two
+gates of the clock mux drive its matched inverters directly. Each gate and its
+stage are moved to the median of their flops after global placement, so that
+the gated net is short. Gated and ungated sinks are balanced together by the
+tree builder.
+
+The core clock leaves the scan mux with its high phase about 20 ps wider than
+its low phase at the slow corner: the mux cell widens it by about 40 ps, and the
+inverter pair after it, two ``sg13g2_inv_2`` of which the second drives the tree
+root, takes part of that back. The gated flops lose about 30 ps of high phase at
+their gate, and the lightly loaded buffers of the tree widen the high phase on
+some branches and narrow it on others by up to 20 ps, so the split leaves both
+phases above 3.6 ns at every flop. The shortest high and low phase at every gated
+flop is reported in ``hr`` and ``lr`` at both corners, with the same limit of
+3.6 ns as requirement 8, and the ungated flops' shortest phases are printed
+beside them.
 
 Every build ends with an ECO stage on the routed database. It loads the three
 modes at both corners with extracted wires, repairs whatever misses setup,
@@ -404,14 +415,18 @@ sg13g2_tielo       4     one for every 8 tied inputs
 ================== ===== ===========================================
 
 That is 374 cells in all (``spare_*``), of which 44 are flops. Every data,
-scan and reset input is tied low and the outputs are open. The flops' clock
-pins are tied too until the clock trees are built; then each flop is moved to
-the nearest leaf of the core or clk_bx tree that drives flops alone, so the
-spares are clocked in every mode and the tree builder never sees them. Leaves
-take at most 7 sinks, one under the fanout limit, which leaves room on every
-leaf for a spare or for a register that a later change adds. The cells and
-their tie nets are closed to repair, and they are left off the scan chains. A
-change connects a spare by new wires and takes its inputs off the tie net.
+scan and reset input is tied low and the outputs are open. Just before the
+clock trees are built, each spare flop's clock pin leaves its tie net for the
+root of the tree whose flops lie nearest to it, the core's or clk_bx's, so the
+builder gives it a leaf nearby and it is clocked in every mode. A spare never
+hangs behind a clock gate. Release 1.0 hung the spares on leaves after the
+build, but in revision C the packer's flops are behind the queue gates, and the
+spares of the north band then found a free ungated leaf only 400 um away, with
+a slew of 248 ps at their clock pins. Leaves take at most 7 sinks, one under the
+fanout limit, which leaves room on every leaf for a register that a later change
+adds. The cells and their tie nets are closed to repair, and they are left off
+the scan chains. A change connects a spare by new wires and takes its inputs
+off the tie net.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, TopMetal1
 stripes over the whole block and Metal5 stripes over the macros that cross their

@@ -9,28 +9,17 @@ set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
     u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
     u_scan_mux_core.u_mux u_scan_mux_core.u_inv u_scan_mux_core.u_drive u_scan_mux_bx.u_mux u_scan_mux_bx.u_inv u_scan_mux_bx.u_drive}]
 
-# GATE OUTPUT STAGE
-# The gate cell rises slower than it falls, the more so the more it drives, and its
-# slow rise also delays the rise through the next stage, which together narrow the
-# high phase at every flop behind it. Each gate therefore drives one sg13g2_buf_2
-# beside it, whose input is the smallest load that a stage can offer, and the tree
-# starts at that buffer.
+# CLOCK GATE STAGES
+# Each gate of registers drives one sg13g2_buf_2 (ssu_clk_gate), and the tree behind the
+# gate starts there. Repair leaves them as they are, since a larger buffer would load
+# the gate cell.
 set gate_stages 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {u_clk_gate} [$inst getName]]} continue
-    set gated_net [[$inst findITerm GCLK] getNet]
-    insert_buffer -net [$gated_net getName] -buffer_cell sg13g2_buf_2 -buffer_name gate_stage -net_name gate_clock
-    set stage [[[$inst findITerm GCLK] getNet] getITerms]
-    foreach iterm $stage {
-        if {[$iterm getInst] eq $inst} continue
-        lassign [$inst getLocation] x y
-        [$iterm getInst] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-        set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
+    if {![regexp {u_clk_gate\.g_stage\.u_stage$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
     incr gate_stages
 }
-puts "cts: $gate_stages gates drive an sg13g2_buf_2 each"
-detailed_placement
+puts "cts: $gate_stages clock gate stages kept"
 
 # MODES AND CORNERS
 # Every mode is loaded at the slow and the fast corner before the tree is built, so
@@ -53,6 +42,8 @@ foreach mode $modes {
 set_mode $timing_mode
 set all_scenes [lmap scene [get_scenes] { get_name $scene }]
 
+source flow/spare_clocks.tcl
+
 # CLOCK TREES
 # The builder traces each clock through the fixed mux cells, so the core tree starts at
 # the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
@@ -67,7 +58,7 @@ set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4
 clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_skew $cts_max_skew \
     -buf_list $cts_cells
 report_cts -out_file $reports/cts.rpt
-source flow/spare_clocks.tcl
+set_dont_touch [get_cells $spare_flops]
 
 # SETUP REPAIR
 # Port budgets follow the tree, so the constraints are read again before the repair.

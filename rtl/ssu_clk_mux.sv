@@ -65,7 +65,10 @@ module ssu_clk_mux (
     end
   end
 
-  ssu_clk_gate u_gate_hr (
+  // The mux's gates drive its matched inverters directly.
+  ssu_clk_gate #(
+    .OUTPUT_STAGE (1'b0)
+  ) u_gate_hr (
     .clk         (clk_hr),
     .enable      (enable_hr),
     .test_enable (1'b0),
@@ -97,7 +100,9 @@ module ssu_clk_mux (
     end
   end
 
-  ssu_clk_gate u_gate_lr (
+  ssu_clk_gate #(
+    .OUTPUT_STAGE (1'b0)
+  ) u_gate_lr (
     .clk         (clk_lr),
     .enable      (enable_lr),
     .test_enable (1'b0),

@@ -11,6 +11,19 @@ proc clock_gates {} {
     lsort -dictionary $found
 }
 
+# The pin that drives a gate's registers: the output of the buffer that the gate
+# drives, where the wrapper has one, else the gate's own output.
+proc clock_gate_output {gate} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+    if {[llength $loads] == 1} {
+        set stage [get_cells -of_objects $loads]
+        if {[string match *u_stage [get_full_name $stage]]} {
+            return [get_pins -of_objects $stage -filter "direction == output"]
+        }
+    }
+    get_pins $gate/GCLK
+}
+
 # The instance name without its indices and without the wrapper's cell.
 proc clock_gate_kind {gate} {
     regsub {\.u_cell$} [regsub -all {\[[0-9]+\]} $gate {}] {}

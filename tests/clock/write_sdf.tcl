@@ -18,10 +18,10 @@ if {[info exists ::env(SSU_SPEF)]} {
 
 # IDEAL NETWORKS
 # Before layout the clock and reset trees are single nets with thousands of pins,
-# which would put 6 to 20 ns on their drivers. Each such net, and the output net
-# of every clock gate, is cut from its pins here and given the load of a tree root
-# instead, as the tree that layout builds will present. The simulation itself runs
-# on the whole netlist.
+# which would put 6 to 20 ns on their drivers. Each such net, and the net that
+# every clock gate's output stage drives, is cut from its pins here and given the
+# load of a tree root instead, as the tree that layout builds will present. The
+# simulation itself runs on the whole netlist.
 set root_load 0.030
 set tree_drivers {}
 foreach pattern {u_scan_mux_core.u_drive/Y u_scan_mux_bx.u_drive/Y
@@ -39,7 +39,7 @@ if {![llength $gates]} {
     exit 1
 }
 foreach gate $gates {
-    lappend tree_drivers [get_pins $gate/GCLK]
+    lappend tree_drivers [clock_gate_output $gate]
 }
 foreach driver $tree_drivers {
     set net [get_nets -of_objects $driver]
