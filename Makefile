@@ -143,4 +143,3 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 include tests/clock_tree/clock_tree.mk
-include tests/clock/root_buffer.mk

@@ -27,6 +27,8 @@ UNITS = [
     ('clock mux and resets', ('u_clk_mux.', 'u_scan_mux_', 'u_reset_sync_'), None),
 ]
 GREY = 0xa0a0a0
+GATE_CELL = re.compile(r'u_clk_gate\.u_cell$')
+GATE_MARK = 5.0                     # um around each clock gate
 MACRO_OUTLINE = 0x404040
 CROSSBAR = [unit for unit, _, _ in UNITS].index('crossbar')
 CLOCKS = len(UNITS) - 1
@@ -287,7 +289,9 @@ grey_layer = layout.layer(100, 0)
 macro_layer = layout.layer(101, 0)
 text_layer = layout.layer(102, 0)
 unit_layers = [layout.layer(index, 0) for index in range(len(UNITS))]
+gate_layer = layout.layer(103, 0)
 
+gates_drawn = 0
 for name, (master, (x, y, orientation)) in components.items():
     if kind[name] == 'skipped':
         continue
@@ -302,6 +306,11 @@ for name, (master, (x, y, orientation)) in components.items():
     else:
         layer = unit_layers[unit]
     top.shapes(layer).insert(db.Box(x, y, x + width, y + height))
+    # A clock gate of registers is too small to see, so a mark is drawn over it.
+    if GATE_CELL.search(name):
+        mark = round(GATE_MARK * dbu)
+        gates_drawn += 1
+        top.shapes(gate_layer).insert(db.Box(x - mark, y - mark, x + width + mark, y + height + mark))
 die_box = db.Box(*die)
 top.shapes(macro_layer).insert(die_box)
 
@@ -317,7 +326,8 @@ entries = [(unit_layers[index], unit, counts[index])
            for index, (unit, _, colour) in enumerate(UNITS) if colour is not None]
 entries += [(grey_layer, 'clock tree, clock mux,', grey_count),
             (None, 'repair buffers, ties,', None), (None, 'spares, unassigned logic', None),
-            (macro_layer, 'SRAM macros', others['macro'])]
+            (macro_layer, 'SRAM macros', others['macro']),
+            (gate_layer, 'clock gates of registers', gates_drawn)]
 for layer, label, count in entries:
     if layer is not None:
         top.shapes(layer).insert(db.Box(left, row, left + swatch, row + swatch))
@@ -341,7 +351,7 @@ view.set_config('text-font', '0')
 view.set_config('default-font-size', '0')
 styles = [(grey_layer, GREY, 0, 0)]
 styles += [(unit_layers[index], colour, 0, 0) for index, (_, _, colour) in enumerate(UNITS) if colour is not None]
-styles += [(macro_layer, MACRO_OUTLINE, 1, 2), (text_layer, 0x000000, 0, 0)]
+styles += [(macro_layer, MACRO_OUTLINE, 1, 2), (gate_layer, 0x000000, 1, 2), (text_layer, 0x000000, 0, 0)]
 for layer, colour, dither, width in styles:
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer
