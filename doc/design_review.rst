@@ -164,7 +164,10 @@ Surviving mutants
 
 The sign-off's mutant check leaves three mutants alive. For each, we looked for a
 legal input that carries the change to a port or a register, and wrote a test
-that reaches it where one exists. The design is not changed for them.
+that reaches it where one exists. The design is not changed for them. The draw
+of revision C's RTL holds the same three, numbered 25, 96 and 101 (21, 97 and 101
+in release 1.0's draw); every mutant that it draws in the gates' enables and
+the gated registers is caught by the bench.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +176,7 @@ that reaches it where one exists. The design is not changed for them.
    * - mutant
      - why no port or register sees it
      - test that comes nearest
-   * - 21
+   * - 25 (21)
      - The valid bit of kept entry 1 is stuck at 1 in ``order[j] >= order[i]`` of engine 3.
        An accepted stub always weighs 1 or more, since its bend distance is at most the bend
        width (7 or less) and w(7) = 1, and an unused entry is all zero. The forced bit makes an
@@ -183,7 +186,7 @@ that reaches it where one exists. The design is not changed for them.
        start, found them equal; that proof script is not kept in the repository.
      - test=directed, a weight-1 stub at the last source key merged against a list of one stub
        and against an empty list, at K = 1 to 4
-   * - 97
+   * - 96 (97)
      - Engine 1's clock gate is held open. An idle engine that keeps its clock only reloads
        registers with words marked invalid, and a new region clears its list at its first
        merge, so only power changes. The bench may not look inside the design, so the gate

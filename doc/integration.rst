@@ -7,10 +7,12 @@ fills the centre column and the band above the macros. The ports are defined in
 LEIPZIG-SSU interface. These notes give what the chip top needs to place, power,
 clock and time the block.
 
-Figures that come from a layout name it. They come from the release run r08,
-in which a clean checkout of commit 71ece41 ran ``make signoff``. Its layout is
-the same as that of run r07 (DEF sha256 98f285a9), and release 1.1 (run r09)
-rebuilt it bit for bit. Revision B has a section of its own at the end.
+Figures that come from a layout name it. They come from run r12, the release
+run of release 2.0 (revision C), unless a row names run r08, the release run of
+release 1.0, whose layout release 1.1 (run r09) kept for its base layers. The
+outline, the pins and their order, the keep-outs, the supply stripes and the
+port budgets are the same in all three releases. The section Releases 1.1 and
+2.0 at the end says what changed for the chip top.
 
 Outline
 -------
@@ -42,21 +44,22 @@ We ask the chip top to keep these rules over the block:
   block's abstract (LEF) obstructs Metal1 to Metal5 wherever the block has
   shapes, and TopMetal1 from x = 16.54 to 1,946.54 um over the whole height,
   which covers every supply stripe.
-* TopMetal2 is left to the chip. The block draws nothing on it (the final DEF
-  and the LEF of run r08 hold no TopMetal2 shape), and the chip's power straps
-  and wide wires can cross the block there.
+* TopMetal2 is left to the chip. The block draws nothing on it (the final DEFs
+  and LEFs of runs r08 and r12 hold no TopMetal2 shape), and the chip's power
+  straps and wide wires can cross the block there.
 * The south edge has no pins. The other edges need room outside the die for
   wires to reach the pins on their layers.
 
 Pins
 ----
 
-``make pins`` writes the pin order file ``ssu_pins.csv`` from the final DEF. It
-lists every signal pin with its edge, layer and centre (``pin,edge,layer,x_um,y_um``),
-ordered along each edge, west and east from south to north and north from west to
-east. The pin placer puts each pin near the cells it connects, not in bit order,
-so the chip top must take the order from the file. The rules that place them
-are:
+The hand-off file ``ssu_pins.csv`` lists every signal pin with its edge, layer
+and centre (``pin,edge,layer,x_um,y_um``), ordered along each edge, west and east
+from south to north and north from west to east. For release 1.0 the pin placer
+put each pin near the cells it connects, not in bit order, so the chip top must
+take the order from the file. Since the floorplan freeze the layout places the
+pins from release 1.1's file (flow/pin_order.csv), and ``make check-pins`` holds
+every layout to it. The rules that placed them are:
 
 ====== ============================================ ================ =================================
 edge   ports                                        layers           place
@@ -76,8 +79,7 @@ The four clock pins are centred on the middle of the north edge on Metal4, 4.8
 um apart, in the order ``clk_bx``, ``clk_hr``, ``clk_lr``, ``clk_scan``, so
 ``clk_hr`` is next to ``clk_lr``.
 
-In the release layout the pins lie as follows (build/ssu/handoff/ssu_pins.csv of
-run r08):
+The pins lie as follows (ssu_pins.csv of runs r08 and r12, which are equal):
 
 ========================================== ===== ===== ======== ==========================
 pins                                       edge  count layers   position (um)
@@ -382,7 +384,7 @@ Scan
 The block has eight chains. Chains 0 and 1 hold the ``clk_bx`` registers and
 chains 2 to 7 the core registers. All of them shift on ``clk_scan`` in
 ``test_mode``. The 14 flops of the clock mux and the 44 spare flops are left off
-the chains. In the final netlist of run r08 (``make scan-figures``) the chains
+the chains. In the final netlist of run r12 (``make scan-figures``) the chains
 are:
 
 ===== =============================================== ======
@@ -390,15 +392,16 @@ chain main units                                      flops
 ===== =============================================== ======
 0     intake, hit bus first stage                     330
 1     intake, hit bus second stage                    331
-2     cone table, scheduler, engine 0, bank 0         653
-3     dispatch, engines                               654
-4     engines, cone table                             654
-5     engine 0, packer, engine 2, bank 2              653
-6     packer                                          654
-7     cone table, packer, engine 1                    654
+2     engines 1 and 0, scheduler, bank 0              653
+3     engines 2 and 3, scheduler, bank 1              654
+4     packer, engines 0, 1 and 3                      654
+5     packer, banks 2 and 3, engine 1                 654
+6     cone table, packer, packet receiver             654
+7     cone table, dispatch, engine 2, scheduler       654
 ===== =============================================== ======
 
-That puts 4,583 of the design's 4,597 flops (99.70%) on a chain.
+That puts 4,584 of the design's 4,598 flops (99.70%) on a chain. A flop behind
+a clock gate shifts like any other, since every gate is open in ``test_mode``.
 
 Spare cells
 -----------
@@ -409,8 +412,8 @@ centre column and 18 in the north band. They are placed, powered and tied inside
 the block and appear in both netlists, so the chip top needs no action for them.
 They serve a metal-only change of the block, which connects a spare by new wires
 and takes its inputs off the tie net (LEIPZIG-SSU specification, section Spare
-cells). In run r08 the 44 spare flops hang on leaves of the clock trees (34 on
-the core tree, 10 on the ``clk_bx`` tree) and are off the scan chains.
+cells). The 44 spare flops are clocked by the core tree (34) or the ``clk_bx``
+tree (10), never behind a clock gate, and are off the scan chains (run r12).
 
 Hand-off views
 --------------
@@ -451,14 +454,14 @@ come from the PDK flow's one set of extraction rules, the same at every corner,
 so their figures are estimates. The sign-off scales that extraction to maximum
 and minimum RC for its own timing.
 
-Revision B
-----------
+Releases 1.1 and 2.0
+--------------------
 
-Revision B (``ssu_cone_lock``) is release 1.0 with a lock on the cone table,
-made as a metal-only change. Its base layers, pins, pin order, outline, clock
-tree and top metals are those of release 1.0, so a chip whose masks hold release
-1.0's base layers takes revision B by new metal masks alone. The figures below
-come from run r09.
+Release 1.1 (revision B) added a lock to the cone table as a metal-only change
+of release 1.0, and release 2.0 (revision C) is a full-layer revision that keeps
+the lock in its RTL and cuts the block's power with clock gates. Neither changes
+a port, a pin or its order, the outline, the keep-outs, the supply stripes or a
+port budget, so the chip top's floorplan of release 1.0 holds for both.
 
 Bit 3 of the control word (address 32) is the lock. While it is 1, writes to the
 cone entries are taken and dropped, and control writes still set K, the rate bit
@@ -472,43 +475,47 @@ host must know three things:
   must write bit 3 as 0 unless it means to lock.
 * ``rst_core_n`` clears the lock and ``rst_bx_n`` leaves it.
 
-The lock flop joins scan chain 2, which is one flop longer than in release 1.0.
-A chip-level flush or pattern set must take the chain lengths from the revision's
-chain file, ``ssu_scan_chains.txt`` of its hand-off folder:
+Release 2.0 gates the clocks of the 32 cone entries, the 12 result-queue entries
+and the 4 request-queue entries inside the block (LEIPZIG-SSU specification,
+section Clock gates). Every gate is open in ``test_mode``, so scan shift and
+capture see every flop as before. For the chip top this changes the power, the
+scan chains and the timing views:
 
-===== ============= ============
-chain release 1.0   revision B
-===== ============= ============
-0     330           330
-1     331           331
-2     653           654
-3     654           654
-4     654           654
-5     653           653
-6     654           654
-7     654           654
-===== ============= ============
+====================================== ============== ============== ==============
+figure                                 release 1.1    release 2.0    from
+====================================== ============== ============== ==============
+power, workload (mW)                   66.65          POWER_WORK     sign-off
+                                                                     ``power``
+power, idle window 400 to 1,900 ns     39.53          POWER_IDLE     sign-off
+of the workload (mW)                                                 ``power``,
+                                                                     ssu_idle
+macros' share of either (mW)           23.36, 10.89   23.36, 10.89
+====================================== ============== ============== ==============
 
-That puts 4,584 of the revision's 4,598 design flops on a chain.
+Release 1.1's figures are from run r10, measured on its layout (DEF sha256
+227ef2b6), and release 2.0's from run r12; both at the typical corner in mode
+``hr``. The idle window is the stretch of the workload in which the map is
+written at every crossing and no request is in the block, the block's state for
+most of an orbit at the trigger rate.
 
-At commit 4c214f1, ``make cone-lock-handoff`` writes the revision's views into
-build/cone_lock/handoff, the same 22 views as release 1.0's, made from the
-revision's final database, with its own chain file and manifest. Against release
-1.0's folder:
+The scan chains hold the same flops, the lock flop included, now placed by the
+synthesized design instead of a spare, so two chain lengths change. A chip-level
+flush or pattern set must take them from the chain file of the release it tests,
+``ssu_scan_chains.txt`` of its hand-off folder:
 
-======================= =============================================================
-view                    change
-======================= =============================================================
-``ssu_pins.csv``,       unchanged, byte for byte
-SDC of every mode
-``ssu.lef``             same pins and outline; the Metal1 to Metal4 obstructions over
-                        the packet receiver follow the new wires
-``ssu.v``,              four spare cells near the packet receiver are reconnected,
-``ssu_physical.v``      and the nets ``u_pkt_rx.lock_q``, ``u_pkt_rx.lock_next``,
-                        ``u_pkt_rx.cone_write`` and ``u_pkt_rx.cone_write_n`` are new
-Liberty views           the arcs of ``pkt_ready`` are up to 5.4 ps later at the slow
-                        corner, and those of ``pkt_data`` and ``pkt_valid`` move by
-                        2.5 ps or less
-SPEF, GDS               the 14 rerouted nets
-``ssu_scan_chains.txt`` chain 2 holds the lock flop
-======================= =============================================================
+===== ============= ============= =============
+chain release 1.0   release 1.1   release 2.0
+===== ============= ============= =============
+0     330           330           330
+1     331           331           331
+2     653           654           653
+3     654           654           654
+4     654           654           654
+5     653           653           654
+6     654           654           654
+7     654           654           654
+===== ============= ============= =============
+
+Every view of release 2.0's hand-off folder is new, since its base layers are
+new. The port budgets in its SDC are the same; the clock arrivals at the port
+registers moved, and are given above under Clocks.
