@@ -120,7 +120,7 @@ VSS     26      2.2 um    75.6 um   x = 17.64 um           x = 1,907.64 um
 ======= ======= ========= ========= ====================== ==============
 
 The stripes start 7.56 um inside the west core edge and run from the south edge
-of the die to the north edge (layout of run r08). The chip feeds the block from
+of the die to the north edge (layouts of runs r08 and r12). The chip feeds the block from
 its TopMetal2 straps, which run east to west over the block and meet the stripes
 of their own net through TopVia2.
 
@@ -154,7 +154,10 @@ pairs of straps at y (um)                        feeds  VDD      VDD     VSS    
 ================================================ ====== ======== ======= ======== =======
 
 Every case meets the 3% limit, and the first row reproduces the signed-off
-figure of run r08. With two pairs on the block the worse rail moves by at most
+figure of run r08. On release 2.0's layout and its workload power of 53.22 mW,
+the assumed feed points give 0.240% on VDD (2.88 mV) and 0.240% on VSS
+(2.88 mV), sign-off ``ir`` and ``make ir-maps`` of run r12; the other cases were
+not run again. With two pairs on the block the worse rail moves by at most
 0.12 points of the supply over the cases we ran, and a third pair halves it. A
 single pair over the middle gives 1.7 times the assumed figure, and a single
 pair near one end up to four times, worst at the far end of the stripes. A pair
@@ -167,8 +170,11 @@ the heights it uses. If they differ from 150 and 1,050 um, we rerun the analysis
 with its feed points, and ``make ir-maps`` draws the map of each rail from that
 sign-off run.
 
-On the workload the block draws 66.65 mW (run r08, mode ``hr``, typical corner,
-sign-off ``power``), of which the macros take 23.36 mW.
+On the workload the block draws 53.22 mW (run r12, mode ``hr``, typical corner,
+sign-off ``power``), of which the macros take 23.36 mW, and on the workload's idle
+window (400 to 1,900 ns, no request in the block) 22.86 mW, of which the macros
+take 10.89 mW (sign-off ``power`` of signoff/ssu_idle.toml, run r12). Release
+1.1 drew 66.65 and 39.53 mW.
 
 Clocks
 ------
@@ -217,11 +223,15 @@ fall into the 16 core cycles for which ``frm_ready`` may be low.
 ================================================== =============== ============ ===============================
 rate switch figure                                 limit           measured     from
 ================================================== =============== ============ ===============================
-shortest core clock phase, synthesized netlist     >= 3.6 ns       3.621 ns     ``make check-req8``, run r08
-shortest phase, routed netlist, slow and fast      >= 3.6 ns       3.613 ns,    ``make check-req8-routed``,
-                                                                   3.624 ns     run r08
-longest switch                                     <= 8 ``clk_lr`` 5.49 cycles  ``make check-req8``, run r08
+shortest core clock phase, synthesized netlist     >= 3.6 ns       3.614 ns     ``make check-req8``, run r12
+shortest phase, routed netlist, slow and fast      >= 3.6 ns       3.604 ns,    ``make check-req8-routed``,
+                                                                   3.626 ns     run r12
+longest switch                                     <= 8 ``clk_lr`` 5.49 cycles  ``make check-req8``, run r12
 ================================================== =============== ============ ===============================
+
+Both runs probe a flop behind each kind of clock gate besides the ungated
+pins, and ``make check-clock-phases`` gives the shortest phase at every flop
+behind a gate: 3.603 ns at the slow corner in ``hr`` (run r12).
 
 The port budgets of the core interface count from the mean arrival of the core
 clock at the block's port registers. The framer and the packet sender must take
@@ -234,24 +244,27 @@ mode  corner    mean arrival at the ``frm_*``  range at those registers (ns)
                 and ``pkt_*`` registers, from
                 the pin (ns)
 ===== ========= ============================== ==================================
-hr    slow      1.839                          1.824 to 1.861
-hr    typical   1.189                          1.179 to 1.204
-hr    fast      0.815                          0.804 to 0.825
-lr    slow      1.846                          1.831 to 1.868
-lr    typical   1.195                          1.184 to 1.209
-lr    fast      0.819                          0.807 to 0.829
+hr    slow      2.065                          2.000 to 2.100
+hr    typical   1.323                          1.287 to 1.343
+hr    fast      0.887                          0.865 to 0.898
+lr    slow      2.039                          1.974 to 2.074
+lr    typical   1.307                          1.270 to 1.327
+lr    fast      0.877                          0.855 to 0.888
 ===== ========= ============================== ==================================
 
 The figures are the late arrivals of the rising core clock at the 93 registers
-of ``frm_*`` and ``pkt_*`` in the hand-off timing summary of run r08
+of ``frm_*`` and ``pkt_*`` in the hand-off timing summary of run r12
 (ssu_timing.txt, with the hand-off SPEF of each corner). The sign-off's
-``clocks`` check of the same run, over its 105 core port registers, gives means
-of 1.831 ns (slow), 1.169 ns (typical) and 0.792 ns (fast) in hr. At the 56
-registers behind ``frm_*`` and ``pkt_ready``, ``make check-clock-tree`` finds at
-most 9 ps (slow) and 5 ps (fast) between lr and hr (``port_latency_delta``,
-run r08), against a limit of 150 ps. ``clk_bx`` arrives at its port registers at
-1.296 ns (slow), 0.837 ns (typical) and 0.574 ns (fast), and ``clk_scan`` at
-1.768, 1.120 and 0.757 ns in mode ``shift`` (sign-off ``clocks``, run r08).
+``clocks`` check of the same run, over its core port registers, gives means of
+2.067 ns (slow), 1.303 ns (typical) and 0.872 ns (fast) in hr. At the registers
+behind ``frm_*`` and ``pkt_ready``, ``make check-clock-tree`` finds at most 23 ps
+(slow) and 9 ps (fast) between lr and hr (``port_latency_delta``, run r12),
+against a limit of 150 ps. ``clk_bx`` arrives at its port registers at 1.408 ns
+(slow), 0.907 ns (typical) and 0.624 ns (fast), and ``clk_scan`` at 1.859, 1.170
+and 0.789 ns in mode ``shift`` (sign-off ``clocks``, run r12). At these registers
+the core clock arrives 0.226 ns later than in release 1.0 at the slow corner
+(1.839 ns in hr, run r08), so a chip top that balanced its tree to release 1.0's
+views must take the new ones.
 
 Resets
 ------
@@ -420,9 +433,8 @@ Hand-off views
 
 ``make handoff`` writes the views below into build/ssu/handoff, running the flow
 from synthesis to the routed layout where needed, and ``make signoff`` runs the
-full sign-off on the same layout. The folder handed off with release 1.1 is that
-of run r09, made from the same layout as run r08 with the views below. Its
-manifest.csv lists every file with its size, sha256, the command that made it,
+full sign-off on the same layout. The folder handed off with release 2.0 is that
+of run r12. Its manifest.csv lists every file with its size, sha256, the command that made it,
 the commit (clean tree) and the layout it rests on, and the chip top should
 check the files against it before use.
 
@@ -484,9 +496,9 @@ scan chains and the timing views:
 ====================================== ============== ============== ==============
 figure                                 release 1.1    release 2.0    from
 ====================================== ============== ============== ==============
-power, workload (mW)                   66.65          POWER_WORK     sign-off
+power, workload (mW)                   66.65          53.22          sign-off
                                                                      ``power``
-power, idle window 400 to 1,900 ns     39.53          POWER_IDLE     sign-off
+power, idle window 400 to 1,900 ns     39.53          22.86          sign-off
 of the workload (mW)                                                 ``power``,
                                                                      ssu_idle
 macros' share of either (mW)           23.36, 10.89   23.36, 10.89

@@ -228,6 +228,9 @@ def analyse(run, cells, directions):
         cell = instances[name][0]
         if cell_kind(cell) == "clock gates" and not name.startswith("u_clk_mux."):
             return "clock gates"
+        # A gate's output stage belongs to its wrapper.
+        if ".u_clk_gate." in name:
+            return "clock gates"
         if cell.startswith("RM_"):
             return "g_bank[*].u_bank" if as_load else "SRAM macros"
         if name in network and unit_row(name) is None:

@@ -19,19 +19,25 @@ r06 routed, full sign-off (PASS)    658a962 0        0        +0.077    0       
 r07 routed, ECO, sign-off (PASS)    5b7aafb 0        0        +0.083    0        0     523,950    `r07 <r07_closure.rst>`_
 r08 release 1.0, clean checkout     71ece41 0        0        +0.083    0        0     523,950    `r08 <r08_release.rst>`_
 r09 release 1.1, revision B         4c214f1 0        0        +0.083    0        0     523,950    `r09 <r09_release_1_1.rst>`_
+r10 revision C baseline, no gates   f80692f 0        0        +0.082    0        -     525,070    `r10 <r10_revision_c_baseline.rst>`_
+r11 clock gates and their tree      e3d4f65 0        0        +0.071    0        0     510,955    `r11 <r11_gates_and_tree.rst>`_
+r12 release 2.0, clean checkout     RELEASE 0        0        +0.071    0        0     510,955    `r12 <r12_release_2_0.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
 trial global route at placement. In r03 hold is before the repair at global
 route, at the fast corner. From r04 on the figures are the sign-off's, with its
 own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
-+0.880 ns, r06 +0.871 ns, r07 to r09 +0.929 ns), hold the worst over all modes
-at the fast corner. From r07 on the layout holds the 374 spare cells. In r09
-the figures are the same for release 1.0 and for revision B, which uses four of
-the spares.
++0.880 ns, r06 +0.871 ns, r07 to r09 +0.929 ns, r10 +0.926 ns, r11 and r12
++0.480 ns), hold the worst over all modes at the fast corner. From r07 on the
+layout holds the 374 spare cells. In r09 the figures are the same for release
+1.0 and for revision B, which uses four of the spares. In r10 the DRC deck was
+not run. r11 records several layouts of one line of work; its row gives the
+last, the layout of commit e3d4f65, which r12 rebuilt.
 
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
 the root buffer trial of r07 (`root_buffer_trial.rst <root_buffer_trial.rst>`_).
 The hand-off read-back (`handoff_readback.rst <handoff_readback.rst>`_) is that
-of r09 and covers the hand-off folders of both configurations.
+of r09 and covers the hand-off folders of both configurations of release 1.1;
+release 2.0's read-back is in r12.

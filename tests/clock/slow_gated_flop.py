@@ -35,6 +35,11 @@ def main():
     if gate not in gates:
         sys.exit(f"{sys.argv[1]}: no clock gate {gate}")
     clock = next(pins["GCLK"] for master, name, pins, match in instances if name == gate)
+    # A gate of registers drives its flops through its wrapper's output stage.
+    stages = [pins["X"] for master, name, pins, match in instances
+              if name.endswith("u_stage") and pins.get("A") == clock]
+    if len(stages) == 1:
+        clock = stages[0]
 
     # FLOP
     flops = sorted((name, match) for master, name, pins, match in instances
