@@ -21,7 +21,7 @@ r08 release 1.0, clean checkout     71ece41 0        0        +0.083    0       
 r09 release 1.1, revision B         4c214f1 0        0        +0.083    0        0     523,950    `r09 <r09_release_1_1.rst>`_
 r10 revision C baseline, no gates   f80692f 0        0        +0.082    0        -     525,070    `r10 <r10_revision_c_baseline.rst>`_
 r11 clock gates and their tree      e3d4f65 0        0        +0.071    0        0     510,955    `r11 <r11_gates_and_tree.rst>`_
-r12 release 2.0, clean checkout     RELEASE 0        0        +0.071    0        0     510,955    `r12 <r12_release_2_0.rst>`_
+r12 release 2.0, clean checkout     8af96be 0        0        +0.071    0        0     510,955    `r12 <r12_release_2_0.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
