@@ -41,6 +41,9 @@ The release bars, which also compare the locked limits:
     figures: ... synth_cells=20621 ... power_mw=53.217 period_ns=7.272 setup_slack_ns=0.47976 hold_slack_ns=0.071174 ...
     SIGNOFF PASS ssu: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``signoff run signoff/ssu_idle.toml --release`` passed as well (6 min 42 s,
+``SIGNOFF PASS ssu_idle: 30 passed``, power_mw=22.855).
+
 The extra DRC rules that the release bars leave out ran, and passed, in both
 sign-off runs of ``make signoff``. The final GDS hashes to sha256
 f58a1233443d19bc..., and the power comparison equals the one of the development
