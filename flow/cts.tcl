@@ -6,20 +6,22 @@ set reports $build_dir/reports
 # The clock paths of the clock mux and of both scan muxes are matched by hand and keep
 # their cells. Their flops stay free, since the tree builder stops on a flop it may not touch.
 set_dont_touch [get_cells {u_clk_mux.u_gate_hr.u_cell u_clk_mux.u_gate_lr.u_cell
-    u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine
-    u_scan_mux_core.u_mux u_scan_mux_core.u_inv u_scan_mux_core.u_drive u_scan_mux_bx.u_mux u_scan_mux_bx.u_inv u_scan_mux_bx.u_drive}]
+    u_clk_mux.u_inv_hr u_clk_mux.u_inv_lr u_clk_mux.u_combine}]
+foreach scan_mux {u_scan_mux_core u_scan_mux_bx} {
+    set_dont_touch [get_cells [lmap cell {u_func u_scan u_mux u_inv u_drive} { string cat $scan_mux . $cell }]]
+}
 
 # CLOCK GATE STAGES
-# Each gate of registers drives one sg13g2_buf_2 (ssu_clk_gate), and the tree behind the
-# gate starts there. Repair leaves them as they are, since a larger buffer would load
-# the gate cell.
+# The delay cell and root buffer behind each gate of registers (ssu_clk_gate) are sized
+# with the gate cell so that the three cancel, and the tree behind the gate starts at
+# the root buffer. They keep their cells.
 set gate_stages 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {u_clk_gate\.g_stage\.u_stage$} [$inst getName]]} continue
+    if {![regexp {u_clk_gate\.g_stage\.u_(stage|root)$} [$inst getName]]} continue
     $inst setDoNotTouch 1
     incr gate_stages
 }
-puts "cts: $gate_stages clock gate stages kept"
+puts "cts: $gate_stages clock gate stage cells kept"
 
 # MODES AND CORNERS
 # Every mode is loaded at the slow and the fast corner before the tree is built, so
@@ -49,10 +51,11 @@ source flow/spare_clocks.tcl
 # the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
 set cts_max_skew 0.3
 estimate_parasitics -placement
-# The tree is built without sg13g2_buf_4, whose rise is 20 to 35 ps slower than its fall
-# at the slow corner and narrows the high phase at every stage; the larger buffers and
-# the inverters are matched within a few ps.
-set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The tree is built of buffers only. An inverter swaps the phases, so a pair cancels
+# only where both stages have the same cell, load and input slew, which the builder
+# does not hold to. sg13g2_buf_4 rises 20 to 30 ps slower than it falls at the slow
+# corner and is left out.
+set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 # A leaf takes one sink less than the fanout limit, so every leaf has room for a
 # spare flop now and for a register that a later change adds.
 clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_skew $cts_max_skew \
@@ -60,14 +63,25 @@ clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_s
 report_cts -out_file $reports/cts.rpt
 set_dont_touch [get_cells $spare_flops]
 
-# SETUP REPAIR
-# Port budgets follow the tree, so the constraints are read again before the repair.
+# DUTY CYCLE
+# Port budgets follow the tree, so the constraints are read again before the sizing
+# pass and the repair.
 set ::clock_tree_built 1
 foreach mode $modes {
     set_mode $mode
     read_constraints constraints/ssu_$mode.sdc
 }
 set_mode $timing_mode
+source flow/clock_duty.tcl
+estimate_parasitics -placement
+duty_spread built
+duty_resize
+estimate_parasitics -placement
+duty_balance
+estimate_parasitics -placement
+duty_spread balanced
+
+# SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -91,6 +105,24 @@ foreach scene $all_scenes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_cell_usage > $reports/cts_cells.rpt
+
+# The build stops here, before routing, when the core tree spreads the high phase
+# by more than the limit.
+set spread [duty_spread final]
+if {$spread > $duty_max_spread} {
+    error [format "cts: the core clock pins spread the high phase by %.1f ps at hr slow, over %.1f" \
+        [expr {$spread * 1000}] [expr {$duty_max_spread * 1000}]]
+}
+
+# Every cell of both trees keeps its cell in the later stages' repairs,
+# since a resized tree cell would move the phases measured here.
+set tree_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr tree_cells
+}
+puts "cts: $tree_cells tree cells kept"
 report_design_area
 report_wns
 report_tns

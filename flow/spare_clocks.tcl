@@ -15,7 +15,7 @@ set core_root [dict get $roots core]
 set bx_root [dict get $roots bx]
 
 # Flops of the design, by tree: a flop on the clk_bx root is clk_bx's, and one on
-# the core root or behind a clock gate's output stage is the core's.
+# the core root or behind the root buffer of a clock gate is the core's.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} continue
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
     if {$net eq $bx_root} {
         set tree bx
-    } elseif {$net eq $core_root || [string match *u_clk_gate.g_stage.u_stage $driver]} {
+    } elseif {$net eq $core_root || [string match *u_clk_gate.g_stage.u_root $driver]} {
         set tree core
     } else {
         continue

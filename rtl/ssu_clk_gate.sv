@@ -17,13 +17,21 @@ module ssu_clk_gate #(
     .GCLK (clk_cell)
   );
 
-  // The gate cell rises slower than it falls, more so the larger its load, and
-  // its slow rise also delays the rise through the next stage, both of which
-  // narrow the high phase behind it. A gate of registers therefore drives one
-  // small buffer, and the clock tree starts there.
+  // The gate cell rises about 20 ps slower than it falls at the slow corner, which
+  // narrows the high phase behind it. The delay cell after it falls slower than it
+  // rises by about as much, and both drive one fixed load, so the pair cancels at
+  // both corners. The buffer after them is the root of the gated tree, so the tree
+  // builder never loads the gate or the delay cell.
   if (OUTPUT_STAGE) begin : g_stage
-    sg13g2_buf_2 u_stage (
+    logic clk_stage;
+
+    sg13g2_dlygate4sd2_1 u_stage (
       .A (clk_cell),
+      .X (clk_stage)
+    );
+
+    sg13g2_buf_8 u_root (
+      .A (clk_stage),
       .X (clk_gated)
     );
   end else begin : g_direct

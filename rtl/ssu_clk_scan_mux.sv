@@ -6,30 +6,50 @@ module ssu_clk_scan_mux (
   output logic clk_out
 );
 
+  logic test_mode_n;
+  logic clk_func_n;
+  logic clk_scan_n;
   logic clk_selected;
-
-  sg13g2_mux2_1 u_mux (
-    .A0 (clk_func),
-    .A1 (clk_scan),
-    .S  (test_mode),
-    .X  (clk_selected)
-  );
-
-  // The mux cell widens the high phase by about 40 ps at the slow corner, and the
-  // lightly loaded buffers of the built tree widen it further, which the ungated
-  // flops see as a short low phase. The second inverter of the pair drives the
-  // tree root, a heavy load for its size, so it rises slower than it falls and
-  // takes part of that back. The flops behind clock gates lose about 30 ps of high
-  // phase at the gate, so the two inverters are sized to leave both phases above
-  // 3.6 ns at every flop.
   logic clk_selected_n;
 
+  // SELECT
+  sg13g2_inv_1 u_select_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  // NAND MUX
+  // A mux2 cell falls about 35 ps slower than it rises at the slow corner, which
+  // widens the high phase at every pin of the tree. Two NAND stages of equal size
+  // and load cancel each other's asymmetry instead, and the pair of inverters after
+  // them gives the tree root a fixed drive while the second NAND sees one small load.
+  // The last inverter is large, so that its edges into the tree root are fast and
+  // nearly equal.
+  sg13g2_nand2_2 u_func (
+    .A (clk_func),
+    .B (test_mode_n),
+    .Y (clk_func_n)
+  );
+
+  sg13g2_nand2_2 u_scan (
+    .A (clk_scan),
+    .B (test_mode),
+    .Y (clk_scan_n)
+  );
+
+  sg13g2_nand2_2 u_mux (
+    .A (clk_func_n),
+    .B (clk_scan_n),
+    .Y (clk_selected)
+  );
+
+  // DRIVE
   sg13g2_inv_2 u_inv (
     .A (clk_selected),
     .Y (clk_selected_n)
   );
 
-  sg13g2_inv_2 u_drive (
+  sg13g2_inv_8 u_drive (
     .A (clk_selected_n),
     .Y (clk_out)
   );

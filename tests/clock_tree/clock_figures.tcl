@@ -14,7 +14,7 @@ set modes {hr lr shift}
 set corners {slow fast}
 set core_clocks [dict create hr clk_hr lr clk_lr shift clk_scan]
 set bx_clocks [dict create hr clk_bx lr clk_bx shift clk_scan]
-set tree_roots [dict create core u_scan_mux_core.u_mux/X bx u_scan_mux_bx.u_mux/X]
+set tree_roots [dict create core u_scan_mux_core.u_mux/Y bx u_scan_mux_bx.u_mux/Y]
 set tree_macro_pins [dict create core B_CLK bx A_CLK]
 
 if {$step eq "measure"} {
