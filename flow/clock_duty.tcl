@@ -12,9 +12,9 @@ set duty_light_cell sg13g2_buf_2
 set duty_trunk_cell sg13g2_buf_8
 set duty_max_spread 0.030          ;# ns, over every core clock pin at hr slow
 
-# Late rise and fall at a pin from the duty clock's rising edge, as the high phase
-# minus half the period, or nothing where the timer gives no single pair.
-proc duty_offset {pin} {
+# Late rise and fall at a pin from the duty clock's rising edge, or nothing where
+# the timer gives no single pair.
+proc duty_edges {pin} {
     sta::with_output_to_variable text [list report_arrival -scene $::duty_scene -digits 6 $pin]
     set rises {}
     set falls {}
@@ -27,8 +27,18 @@ proc duty_offset {pin} {
     if {[llength $rises] != 1 || [llength $falls] != 1} {
         return ""
     }
+    list [lindex $rises 0] [lindex $falls 0]
+}
+
+# The high phase at a pin minus half the period
+proc duty_offset {pin} {
+    set edges [duty_edges $pin]
+    if {$edges eq ""} {
+        return ""
+    }
+    lassign $edges rise fall
     set period [get_property [get_clocks $::duty_clock] period]
-    set high [expr {fmod($falls - $rises, $period)}]
+    set high [expr {fmod($fall - $rise, $period)}]
     if {$high < 0} { set high [expr {$high + $period}] }
     expr {$high - $period / 2.0}
 }
@@ -161,11 +171,33 @@ proc duty_spread {label} {
 # Sizing by load alone leaves 20 to 40 ps of spread, because the offsets of the
 # stages on a path add up and paths differ in depth and load. Each tree buffer,
 # from the root down, therefore takes the cell among duty_balance_cells that
-# brings the pins below it closest to the middle of all pins, timed with the
-# cell in place. One pin per net that drives pins stands for the net, since the
-# pins of one net differ only by their wires.
+# brings the pins below it closest to the half period, timed with the cell in
+# place. One pin per net of register pins stands for the net, since those pins
+# differ only by their wires.
 set duty_balance_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set duty_small_cell_load 0.030     ;# pF, the most that sg13g2_buf_2 may drive here
+
+# The pins below each tree cell, from a dictionary of net names to the pins that
+# count for each net
+proc duty_below {cells pins_of_net} {
+    set below [dict create]
+    foreach name [lreverse $cells] {
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set net [get_nets -of_objects $output]
+        set pins {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set instance [get_full_name [get_cells -of_objects $load]]
+            if {[dict exists $below $instance]} {
+                lappend pins {*}[dict get $below $instance]
+            }
+        }
+        if {[dict exists $pins_of_net [get_full_name $net]]} {
+            lappend pins {*}[dict get $pins_of_net [get_full_name $net]]
+        }
+        dict set below $name [lsort -unique $pins]
+    }
+    return $below
+}
 
 proc duty_balance {} {
     set block [ord::get_db_block]
@@ -180,35 +212,8 @@ proc duty_balance {} {
             dict lappend representative $net $pin
         }
     }
-    set below [dict create]
-    foreach name [lreverse $cells] {
-        set pins {}
-        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] \
-                -filter "direction == output"]] -filter "direction == input"] {
-            set net [get_full_name [get_nets -of_objects $load]]
-            set instance [get_full_name [get_cells -of_objects $load]]
-            if {[dict exists $below $instance]} {
-                lappend pins {*}[dict get $below $instance]
-            }
-        }
-        set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
-        if {[dict exists $representative $net]} {
-            lappend pins {*}[dict get $representative $net]
-        }
-        # A gate's pins count below the cell that drives its clock pin.
-        dict set below $name [lsort -unique $pins]
-    }
+    set below [duty_below $cells $representative]
 
-    # The middle of all pins as the tree stands
-    set offsets {}
-    foreach pins [dict values $representative] {
-        foreach pin $pins {
-            lappend offsets [duty_offset $pin]
-        }
-    }
-    set offsets [lsort -real $offsets]
-    set middle [expr {([lindex $offsets 0] + [lindex $offsets end]) / 2.0}]
-    puts [format "clock duty: balancing %d tree cells about %+.1f ps" [llength $cells] [expr {$middle * 1000}]]
 
     set changed 0
     foreach name $cells {
@@ -227,7 +232,7 @@ proc duty_balance {} {
             set error 0.0
             foreach pin $pins {
                 set offset [duty_offset $pin]
-                set error [expr {max($error, abs($offset - $middle))}]
+                set error [expr {max($error, abs($offset))}]
             }
             if {$best_error eq "" || $error < $best_error - 0.0005} {
                 set best $candidate

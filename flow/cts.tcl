@@ -73,6 +73,9 @@ foreach mode $modes {
 }
 set_mode $timing_mode
 source flow/clock_duty.tcl
+source flow/clock_latency.tcl
+estimate_parasitics -placement
+trim_latency
 estimate_parasitics -placement
 duty_spread built
 duty_resize
