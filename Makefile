@@ -111,9 +111,9 @@ function:
 SIGNOFF_OUT := build/signoff/ssu
 IDLE_CONFIG := signoff/ssu_idle.toml
 IDLE_SIGNOFF_OUT := build/signoff/ssu_idle
-OWN_CHECKS := check-req8 check-req8-routed check-xstate check-scan check-sram-inputs check-floorplan \
-    check-clock-tree check-clock-phases check-pins check-pins-bad check-handoff check-gates enable-duty \
-    check-antenna-strict check-antenna-strict-bad
+OWN_CHECKS := check-req8 check-req8-routed check-req8-bad check-xstate check-scan check-sram-inputs \
+    check-floorplan check-clock-tree check-clock-phases check-clock-phases-bad check-duty check-duty-bad \
+    check-pins check-pins-bad check-handoff check-gates enable-duty check-antenna-strict check-antenna-strict-bad
 ANALYSIS_STEPS := ir-maps power-summary power-compare scan-figures picture-units picture-final
 
 .PHONY: signoff
@@ -143,3 +143,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 include tests/clock_tree/clock_tree.mk
+include tests/clock_tree/duty_table.mk

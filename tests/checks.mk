@@ -2,14 +2,15 @@
 # These read the synthesized netlist as it stands and never start synthesis.
 CHECKS_NETLIST ?= build/ssu/synth/ssu.synth.v
 CHECKS_BUILD := build/checks
+REQ8_BUILD ?= $(CHECKS_BUILD)
 
 .PHONY: check-req8 check-req8-bad check-xstate check-xstate-bad
 
 check-req8:
-	tests/clock/rate_switch.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/rate_switch
+	tests/clock/rate_switch.sh $(CHECKS_NETLIST) $(REQ8_BUILD)/rate_switch
 
 check-req8-bad:
-	tests/clock/rate_switch_bad.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/rate_switch_bad
+	tests/clock/rate_switch_bad.sh $(CHECKS_NETLIST) $(REQ8_BUILD)/rate_switch_bad
 
 check-xstate:
 	tests/xstate/xstate.sh $(CHECKS_NETLIST) $(CHECKS_BUILD)/xstate
@@ -42,9 +43,17 @@ check-sram-inputs-bad:
 
 # REQUIREMENT 8 ON THE ROUTED LAYOUT
 # The same switches on the final netlist, with the built trees and extracted
-# wires, at the slow and the fast corner.
+# wires, at the slow and the fast corner. Both corners run even where the first fails.
+ROUTED_NETLIST ?= build/ssu/final/ssu.v
+ROUTED_PARASITICS ?= build/ssu/handoff
+
 .PHONY: check-req8-routed
 
 check-req8-routed:
-	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_slow build/ssu/handoff/ssu_slow.spef slow
-	tests/clock/rate_switch.sh build/ssu/final/ssu.v $(CHECKS_BUILD)/rate_switch_fast build/ssu/handoff/ssu_fast.spef fast
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "check-req8-routed: $$corner corner"; \
+	  tests/clock/rate_switch.sh $(ROUTED_NETLIST) $(REQ8_BUILD)/rate_switch_$$corner \
+	    $(ROUTED_PARASITICS)/ssu_$$corner.spef $$corner || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0

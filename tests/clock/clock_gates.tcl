@@ -11,17 +11,19 @@ proc clock_gates {} {
     lsort -dictionary $found
 }
 
-# The pin that drives a gate's registers: the output of the buffer that the gate
-# drives, where the wrapper has one, else the gate's own output.
+# The pin that drives a gate's registers: the output of the root buffer at the end
+# of the wrapper's output stage, where the wrapper has one, else the gate's own output.
 proc clock_gate_output {gate} {
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
-    if {[llength $loads] == 1} {
-        set stage [get_cells -of_objects $loads]
-        if {[string match *u_stage [get_full_name $stage]]} {
-            return [get_pins -of_objects $stage -filter "direction == output"]
-        }
+    set pin [get_pins $gate/GCLK]
+    set prefix [regsub {u_cell$} $gate {}]
+    while 1 {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] != 1} break
+        set cell [get_cells -of_objects $loads]
+        if {[string first ${prefix}g_stage. [get_full_name $cell]] != 0} break
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
     }
-    get_pins $gate/GCLK
+    return $pin
 }
 
 # The instance name without its indices and without the wrapper's cell.
@@ -30,14 +32,18 @@ proc clock_gate_kind {gate} {
 }
 
 # KINDS
-# The kinds that the design must hold, with their labels, are read from
-# gate_kinds.txt. CLOCK_GATE_KINDS, a list of kinds, stands in for that list
-# when a layout of an earlier revision is measured.
+# The kinds that the design must hold, each with a short name and a label, are
+# read from gate_kinds.txt. CLOCK_GATE_KINDS, a list of kinds, stands in for that
+# list when a layout of an earlier revision is measured.
 set gate_kind_labels [dict create]
+set gate_kind_names [dict create]
 set channel [open [file join [file dirname [info script]] gate_kinds.txt]]
 foreach line [split [read $channel] \n] {
-    if {[llength $line] >= 2} {
-        dict set gate_kind_labels [lindex $line 0] [join [lrange $line 1 end]]
+    if {[llength $line] >= 3} {
+        dict set gate_kind_names [lindex $line 0] [lindex $line 1]
+        dict set gate_kind_labels [lindex $line 0] [join [lrange $line 2 end]]
+    } elseif {[llength $line]} {
+        error "gate_kinds.txt: unparsed line '$line'"
     }
 }
 close $channel
@@ -48,6 +54,10 @@ if {[info exists ::env(CLOCK_GATE_KINDS)]} {
 
 proc gate_kind_label {kind} {
     expr {[dict exists $::gate_kind_labels $kind] ? [dict get $::gate_kind_labels $kind] : "other"}
+}
+
+proc gate_kind_name {kind} {
+    expr {[dict exists $::gate_kind_names $kind] ? [dict get $::gate_kind_names $kind] : "other"}
 }
 
 proc is_sequential {instance} {
@@ -61,14 +71,15 @@ proc is_sequential {instance} {
 # The register clock pins that a clock pin drives through buffers, inverters and,
 # unless stop_at_gates is set, clock gates. A sequential cell reached on any other
 # pin ends the trace there. Returns the register clock pins, the gates reached,
-# the other sequential pins, the output pins passed and the register clock pins
-# behind a gate of registers (u_clk_gate).
+# the other sequential pins, the output pins passed, the register clock pins
+# behind a gate of registers (u_clk_gate) and the gates' pins that were reached.
 proc trace_clock {root stop_at_gates} {
     set sinks {}
     set gates {}
     set others {}
     set drivers {}
     set gated {}
+    set gate_pins {}
     set visited [dict create]
     set front [list [list [get_pins $root] 0]]
     while {[llength $front]} {
@@ -90,6 +101,7 @@ proc trace_clock {root stop_at_gates} {
             set next $behind_gate
             if {[get_property $instance ref_name] eq "sg13g2_slgcp_1"} {
                 lappend gates [get_full_name $instance]
+                lappend gate_pins $load
                 if {$stop_at_gates} continue
                 if {[string match *u_clk_gate* [get_full_name $instance]]} { set next 1 }
             } elseif {[is_sequential $instance]} {
@@ -101,7 +113,7 @@ proc trace_clock {root stop_at_gates} {
             }
         }
     }
-    list $sinks $gates $others $drivers $gated
+    list $sinks $gates $others $drivers $gated $gate_pins
 }
 
 # The pins behind a gate, and the gates behind it apart

@@ -20,23 +20,35 @@ fail() {
 [ -s "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$work"
 rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log \
-  "$work"/gated_probes.*
+  "$work"/probes.* "$work"/ideal_tree.txt
 
-# SDF AND GATED PROBES
-# The probes are found in a session of their own, since their search times the
-# whole clock nets that the SDF session cuts.
+# PHASE LIMITS
+limits=$root/tests/clock/phase_limits.txt
+bar=$(awk '$1 == "bar_ns" { print $2 }' "$limits" 2>/dev/null)
+requirement=$(awk '$1 == "requirement_ns" { print $2 }' "$limits" 2>/dev/null)
+[[ $bar =~ ^[0-9]+\.[0-9]+$ && $requirement =~ ^[0-9]+\.[0-9]+$ ]] \
+  || fail "no single bar_ns and requirement_ns in $limits"
+echo "LIMITS bar $bar ns, requirement $requirement ns"
+
+# SDF AND PROBES
+# Both sessions time the same netlist, the probe session with a clock on clk_hr.
+# On a routed netlist the SDF session also reads off the figures for the ideal trees.
 if [ -n "$spef" ]; then
   [ -s "$spef" ] || fail "missing parasitics $spef"
-  export SSU_SPEF=$spef SSU_CORNER=$corner
+  export SSU_SPEF=$spef SSU_CORNER=$corner SSU_TREE=$work/ideal_tree.txt
 fi
 export SSU_NETLIST=$netlist
 SSU_SDF=$work/ssu_full.sdf sta -no_init -exit "$root/tests/clock/write_sdf.tcl" >"$work/sdf.log" 2>&1 &
-SSU_PROBES=$work/gated_probes sta -no_init -exit "$root/tests/clock/gated_probes.tcl" >"$work/probes.log" 2>&1 &
+SSU_PROBES=$work/probes sta -no_init -exit "$root/tests/clock/gated_probes.tcl" >"$work/probes.log" 2>&1 &
 wait
+grep '^TREE: ' "$work/sdf.log"
 grep '^PROBES: ' "$work/probes.log"
-grep -q '^PROBES: written' "$work/probes.log" && [ -s "$work/gated_probes.txt" ] \
-  || fail "no gated probes, see $work/probes.log"
+grep -q '^PROBES: written' "$work/probes.log" && [ -s "$work/probes.txt" ] \
+  || fail "no probes, see $work/probes.log"
 grep -q '^SDF: written' "$work/sdf.log" && [ -s "$work/ssu_full.sdf" ] || fail "no SDF, see $work/sdf.log"
+if [ -n "$spef" ]; then
+  [ -s "$work/ideal_tree.txt" ] || fail "no tree figures, see $work/sdf.log"
+fi
 
 # The SRAM runs on its functional model, which has no timing to annotate.
 python3 "$root/tests/clock/drop_cells.py" "$work/ssu_full.sdf" "$work/ssu.sdf" RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -59,7 +71,7 @@ LIST
 run=0
 for offset in $offsets; do
   "$root/tools/sim_netlist.sh" sdf "$work/files.f" tb_rate_switch "$work/run_$run.log" \
-    "+SDF=$work/ssu.sdf" "+LR_OFFSET=$offset" &
+    "+SDF=$work/ssu.sdf" "+LR_OFFSET=$offset" "+BAR_NS=$bar" "+REQUIREMENT_NS=$requirement" &
   run=$((run + 1))
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
@@ -68,4 +80,4 @@ done
 wait
 
 # RESULTS
-python3 "$root/tests/clock/summarize.py" "$work" $offsets
+python3 "$root/tests/clock/summarize.py" "$work" "$bar" "$requirement" $offsets

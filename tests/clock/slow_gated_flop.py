@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write a copy of the netlist in which one flop behind a clock gate takes its clock
 through an sg13g2_and4_1, whose rise is about 80 ps slower than its fall at the slow
-corner, as a bad input for the rate switch check.
+corner, as a bad input for the rate switch check. The cell is placed on the net
+that the gate's output stage drives, behind its root buffer.
 
 Usage: slow_gated_flop.py NETLIST OUT_NETLIST [GATE]
 Without GATE the first gate by name is taken (u_clk_gate, the clock mux's apart),
@@ -35,17 +36,24 @@ def main():
     if gate not in gates:
         sys.exit(f"{sys.argv[1]}: no clock gate {gate}")
     clock = next(pins["GCLK"] for master, name, pins, match in instances if name == gate)
-    # A gate of registers drives its flops through its wrapper's output stage.
-    stages = [pins["X"] for master, name, pins, match in instances
-              if name.endswith("u_stage") and pins.get("A") == clock]
-    if len(stages) == 1:
-        clock = stages[0]
+    root = gate
+
+    # OUTPUT STAGE
+    # Each cell of the wrapper's stage is the single load of the net before it, as
+    # clock_gate_output in clock_gates.tcl follows them.
+    prefix = re.sub(r"u_cell$", "", gate) + "g_stage."
+    while True:
+        loads = [(name, pins) for master, name, pins, match in instances
+                 if clock in pins.values() and clock not in (pins.get("X"), pins.get("GCLK"))]
+        if len(loads) != 1 or not loads[0][0].startswith(prefix) or "X" not in loads[0][1]:
+            break
+        root, clock = loads[0][0], loads[0][1]["X"]
 
     # FLOP
     flops = sorted((name, match) for master, name, pins, match in instances
                    if FLOP.match(master) and pins.get("CLK") == clock)
     if not flops:
-        sys.exit(f"{sys.argv[1]}: no flop on {clock}, the output of {gate}")
+        sys.exit(f"{sys.argv[1]}: no flop on {clock}, the output of {root}")
     flop, match = flops[0]
     statement = match.group(0)
     changed = re.sub(r"\.CLK\(\s*" + re.escape(clock) + r"\s*\)", f".CLK({NET})", statement, count=1)
@@ -63,7 +71,7 @@ def main():
 
     with open(sys.argv[2], "w") as stream:
         stream.write(text)
-    print(f"flop slowed: {flop} clocked by {gate} through {CELL} bad_slow_cell")
+    print(f"flop slowed: {flop} clocked by {gate} through {CELL} bad_slow_cell behind {root}")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,9 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 module tb_rate_switch;
 
   localparam real HR_HALF = 3.636;
   localparam real LR_HALF = 7.2725;
   localparam real LR_PERIOD = 14.545;
-  localparam real MIN_PHASE = 3.6;
   localparam real MAX_SWITCH_LR_CYCLES = 8.0;
   localparam int  SWITCHES = 3;             // each way
   localparam real DRIVE_DELAY = 0.5;        // inputs change this long after the packet port clock edge
@@ -63,6 +62,17 @@ module tb_rate_switch;
     end
   end
 
+  // PHASE LIMITS
+  // The design bar and requirement 8's own limit
+  real bar_ns;
+  real requirement_ns;
+  initial begin
+    if (!$value$plusargs("BAR_NS=%f", bar_ns) || !$value$plusargs("REQUIREMENT_NS=%f", requirement_ns)) begin
+      $display("CHECK limits FAIL no +BAR_NS and +REQUIREMENT_NS given");
+      $fatal(1, "no phase limits");
+    end
+  end
+
   always #(HR_HALF) clk_hr = ~clk_hr;
   always #(12.475) clk_bx = ~clk_bx;
   initial begin
@@ -71,29 +81,12 @@ module tb_rate_switch;
   end
 
   // PROBES
-  // The scan mux output of the core and clock pins behind it, found by instance.
-  // The include, written for each netlist, adds a flop behind each kind of clock
-  // gate and holds those gates open.
-  `include "gated_probes.svh"
-  localparam int PINS = 4 + GATED_PINS;
-  wire core = dut.\u_scan_mux_core.u_drive .Y;
+  // The include, written for each netlist, gives the core scan mux output as the
+  // first probe, then the pins chosen by the timer, and holds their gates open.
+  `include "probes.svh"
+  wire core = probe[0];
   wire gate_hr = dut.\u_clk_mux.u_gate_hr.u_cell .GCLK;
   wire gate_lr = dut.\u_clk_mux.u_gate_lr.u_cell .GCLK;
-  wire [PINS-1:0] probe = {
-    gated_probe,
-    dut.\g_bank[0].u_bank.u_sram_low.u_macro .B_CLK,
-    dut.\u_reset_sync_core.stage2_q$_DFF_PN0_ .CLK,
-    dut.\u_pkt_rx.pkt_ready_q$_DFF_PN0_ .CLK,
-    core
-  };
-  string probe_name [PINS];
-  initial begin
-    probe_name[0] = "scan mux output";
-    probe_name[1] = "pkt_ready_q/CLK";
-    probe_name[2] = "reset sync stage2/CLK";
-    probe_name[3] = "SRAM B_CLK";
-    for (int g = 0; g < GATED_PINS; g++) probe_name[4 + g] = gated_name[g];
-  end
 
   // PHASE MONITOR
   // Armed at the first core edge after the reset release, when the core clock starts.
@@ -101,7 +94,8 @@ module tb_rate_switch;
   real last_edge [PINS];
   real min_high [PINS];
   real min_low [PINS];
-  int  short_phases = 0;
+  int  under_bar = 0;
+  int  under_requirement = 0;
   int  unknown_edges = 0;
 
   for (genvar p = 0; p < PINS; p++) begin : g_monitor
@@ -109,16 +103,17 @@ module tb_rate_switch;
       if (armed) begin
         if (probe[p] !== 1'b0 && probe[p] !== 1'b1) begin
           unknown_edges++;
-          $display("ERROR %0.3f ns: %s is %b", $realtime, probe_name[p], probe[p]);
+          $display("ERROR %0.4f ns: %s is %b", $realtime, probe_name[p], probe[p]);
         end else if (last_edge[p] >= 0.0) begin
           real phase;
           phase = $realtime - last_edge[p];
           if (probe[p] === 1'b0 && phase < min_high[p]) min_high[p] = phase;
           if (probe[p] === 1'b1 && phase < min_low[p]) min_low[p] = phase;
-          if (phase < MIN_PHASE) begin
-            short_phases++;
-            if (short_phases <= 10) begin
-              $display("ERROR %0.3f ns: %s %s phase of %0.4f ns", $realtime, probe_name[p],
+          if (phase < requirement_ns) under_requirement++;
+          if (phase < bar_ns) begin
+            under_bar++;
+            if (under_bar <= 10) begin
+              $display("ERROR %0.4f ns: %s %s phase of %0.4f ns", $realtime, probe_name[p],
                        probe[p] ? "low" : "high", phase);
             end
           end
@@ -277,15 +272,16 @@ module tb_rate_switch;
       if (min_high[p] < shortest) shortest = min_high[p];
       if (min_low[p] < shortest) shortest = min_low[p];
     end
-    if (short_phases == 0 && unknown_edges == 0 && silent == 0 && shortest < 1.0e9) begin
+    if (under_bar == 0 && unknown_edges == 0 && silent == 0 && shortest < 1.0e9) begin
       passed++;
-      $display("CHECK phases PASS shortest %0.4f ns", shortest);
+      $display("CHECK phases PASS shortest %0.4f ns, none under the bar of %0.3f ns", shortest, bar_ns);
     end else begin
       failed++;
-      $display("CHECK phases FAIL shortest %0.4f ns, %0d short phases, %0d unknown levels, %0d probes without phases",
-               shortest, short_phases, unknown_edges, silent);
+      $display("CHECK phases FAIL shortest %0.4f ns, %0d under the bar of %0.3f ns, %0d under %0.3f ns, %0d unknown levels, %0d probes without phases",
+               shortest, under_bar, bar_ns, under_requirement, requirement_ns, unknown_edges, silent);
     end
-    $display("SUMMARY offset %0.3f shortest_phase_ns %0.4f switch_lr_cycles %0.3f", lr_offset, shortest, worst_switch);
+    $display("SUMMARY offset %0.3f shortest_phase_ns %0.4f switch_lr_cycles %0.3f under_bar %0d under_requirement %0d bar_ns %0.4f requirement_ns %0.4f",
+             lr_offset, shortest, worst_switch, under_bar, under_requirement, bar_ns, requirement_ns);
     $display("rate switch at offset %0.3f: %0d passed, %0d failed", lr_offset, passed, failed);
     $finish;
   end

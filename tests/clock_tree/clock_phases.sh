@@ -17,7 +17,8 @@ fail() {
 
 [ -f "$def" ] || fail "no layout at $def"
 mkdir -p "$out"
-rm -f "$out"/*.phases "$out"/*.log "$out"/*.spef "$out"/phases.txt "$out"/pins.txt
+rm -f "$out"/*.phases "$out"/*.stages "$out"/*.stages.part "$out"/*.log "$out"/*.spef "$out"/phases.txt \
+    "$out"/pins.txt "$out"/failures.txt
 source "$script_dir/timer_sessions.sh"
 
 # PARASITICS
@@ -32,7 +33,8 @@ fi
 echo "clock phases: $def, parasitics: $parasitics"
 
 # SESSIONS
-run_sessions "$script_dir/clock_phases.tcl" "clock phases" hr slow hr fast lr slow lr fast
+# The shift sessions only trace the stages to their worst pins.
+run_sessions "$script_dir/clock_phases.tcl" "clock phases" hr slow hr fast lr slow lr fast shift slow shift fast
 
 # FIGURES
 python3 "$script_dir/clock_phases.py" "$out"

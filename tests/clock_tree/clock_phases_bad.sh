@@ -1,12 +1,14 @@
 #!/bin/bash
-# Usage: clock_phases_bad.sh DEF BUILD_DIR OUT_DIR [LOAD_PF]
-# Passes only if the phase check fails, at the flops of one clock gate, on parasitics
-# that give that gate's output LOAD_PF more to ground (default 0.3 pF).
+# Usage: clock_phases_bad.sh DEF BUILD_DIR OUT_DIR [LOAD_PF [NET]]
+# Passes only if the phase check fails on parasitics that give one clock gate's
+# stage net (NET, see load_gate.py) LOAD_PF more to ground (default 0.3 pF), and
+# every failure that the layout's own parasitics do not give is at a pin of that gate.
 set -u
 def=$1
 build=$2
 out=$3
 load=${4:-0.3}
+net=${5:-stage}
 script_dir=$(cd "$(dirname "$0")" && pwd)
 
 verdict_fail() {
@@ -18,38 +20,43 @@ verdict_fail() {
 # BAD PARASITICS
 # Both corners get the load on the same gate, in a build folder of their own.
 mkdir -p "$out/build/handoff"
-rm -f "$out"/build/handoff/*.spef "$out"/load_*.log
+rm -f "$out"/build/handoff/*.spef "$out"/load_*.log "$out"/*.rpt
 for corner in slow fast; do
     [ -f "$build/handoff/ssu_$corner.spef" ] || verdict_fail "no $build/handoff/ssu_$corner.spef"
     python3 "$script_dir/load_gate.py" "$build/handoff/ssu_$corner.spef" "$out/build/handoff/ssu_$corner.spef" \
-        "$load" > "$out/load_$corner.log" 2>&1 || { cat "$out/load_$corner.log"; verdict_fail "no loaded SPEF"; }
+        "$load" "$net" > "$out/load_$corner.log" 2>&1 || { cat "$out/load_$corner.log"; verdict_fail "no loaded SPEF"; }
     cat "$out/load_$corner.log"
 done
 gate=$(sed -n 's/^gate loaded: \(\S*\) .*/\1/p' "$out/load_slow.log")
 [ "$gate" = "$(sed -n 's/^gate loaded: \(\S*\) .*/\1/p' "$out/load_fast.log")" ] || verdict_fail "the corners loaded different gates"
 
-# RUN
+# RUNS
+# The layout's own parasitics first, since a layout that misses the bar fails
+# at pins of its own.
+"$script_dir/clock_phases.sh" "$def" "$build" "$out/clean" > "$out/clean.rpt" 2>&1
+clean_status=$?
 status=0
 "$script_dir/clock_phases.sh" "$def" "$out/build" "$out/bad" > "$out/bad.rpt" 2>&1 || status=$?
-grep -E '^(FAIL|clock phases:)|passed,' "$out/bad.rpt"
+grep -E '^(FAIL clock_phase_|clock phases:)|passed,' "$out/bad.rpt"
+for run in clean bad; do
+    [ -f "$out/$run/failures.txt" ] || verdict_fail "the $run run left no list of failures"
+done
 
 # VERDICT
-# The high phase in hr at the slow corner must fail, and every failure must be
-# a phase at a flop of the loaded gate.
-failures=$(grep -c '^FAIL ' "$out/bad.rpt")
-required=$(grep -c '^FAIL clock_phase_gated_high_hr_slow_ns ' "$out/bad.rpt")
-foreign=0
-while read -r name value unit sign limit at pin; do
-    if [[ ! $name =~ ^clock_phase_gated_(high|low)_(hr|lr)_(slow|fast)_ns$ ]] \
-        || ! awk -v pin="$pin" -v gate="$gate" '$1 == pin && $3 == gate { found = 1 } END { exit !found }' "$out/bad/pins.txt"; then
-        foreign=$((foreign + 1))
-    fi
-done < <(sed -n 's/^FAIL //p' "$out/bad.rpt")
-echo "loaded gate $gate: check exit $status, $failures failures, hr slow high phase failed: $required," \
-    "failures elsewhere: $foreign"
-if [ "$status" -eq 1 ] && [ "$required" -eq 1 ] && [ "$foreign" -eq 0 ]; then
-    echo "clock_phases_bad: PASS, the check fails at the flops of the loaded gate"
+# Failures are compared without their figures. Every new one must be a pin of the
+# loaded gate, and one of them must be in hr at the slow corner.
+strip() {
+    awk '$1 == "pin" { print $1, $2, $3, $4, $5, $6; next } { print }' "$1" | sort -u
+}
+comm -13 <(strip "$out/clean/failures.txt") <(strip "$out/bad/failures.txt") > "$out/new_failures.txt"
+new=$(wc -l < "$out/new_failures.txt")
+own=$(awk -v gate="$gate" '$1 == "pin" && $5 == gate' "$out/new_failures.txt" | wc -l)
+own_hr_slow=$(awk -v gate="$gate" '$1 == "pin" && $2 == "hr" && $3 == "slow" && $5 == gate' "$out/new_failures.txt" | wc -l)
+echo "loaded gate $gate: check exit $status (own parasitics $clean_status), $new new failures," \
+    "$own at the gate's pins, $own_hr_slow of them in hr slow, $((new - own)) elsewhere"
+if [ "$status" -eq 1 ] && [ "$own_hr_slow" -gt 0 ] && [ "$own" -eq "$new" ]; then
+    echo "clock_phases_bad: PASS, the check fails at the pins of the loaded gate and nowhere new"
     echo "1 passed, 0 failed"
     exit 0
 fi
-verdict_fail "expected exit 1 with the hr slow high phase failing, and only at the flops of $gate"
+verdict_fail "expected exit 1 with new failures in hr slow, and only at the pins of $gate"

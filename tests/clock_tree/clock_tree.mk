@@ -26,9 +26,11 @@ check-clock-tree-estimate:
 	tests/clock_tree/clock_figures.sh $(CLOCK_TREE_BUILD)/estimate/cts.def $(CLOCK_TREE_BUILD)/estimate placement
 
 # CLOCK PHASES
-# The shortest high and low phase of the core clock at every flop behind a clock
-# gate, in hr and lr at both corners, from the layout as it stands. The layout's
-# build folder gives the parasitics (handoff/ssu_slow.spef and ssu_fast.spef).
+# Both phases of the core clock at every clock pin of the core tree, registers,
+# clock gates and macros, in hr and lr at both corners, against the bar and
+# requirement 8 of tests/clock/phase_limits.txt, with the stages to each kind's
+# worst pin (also in shift). The layout's build folder gives the parasitics
+# (handoff/ssu_slow.spef and ssu_fast.spef).
 CLOCK_PHASES_LAYOUT ?= $(BUILD)
 CLOCK_PHASES_BUILD ?= build/phases
 
