@@ -40,3 +40,23 @@ $(BUILD)/final/ssu.def: $(BUILD)/stamps/final.hash
 # GDS
 $(BUILD)/final/ssu.gds: $(BUILD)/stamps/gds.hash
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/ssu.def $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+
+# TREE TRIALS
+# The clock tree stage on one placement with other cells and passes, each in a
+# folder of its own, with the spread of the high phase and the skew of each.
+TREE_TRIALS := release_2_0 buffers sized balanced stage
+TRIALS_BUILD := build/trials
+
+.PHONY: tree-trials
+
+tree-trials: $(BUILD)/placed.def
+	@mkdir -p $(TRIALS_BUILD)
+	@printf '%s\n' $(TREE_TRIALS) | xargs -P 3 -I {} sh -c 'mkdir -p $(TRIALS_BUILD)/{} && \
+	    cp $(BUILD)/placed.odb $(TRIALS_BUILD)/{}/ && \
+	    SSU_BUILD=$(TRIALS_BUILD)/{} SSU_TREE_TRIAL={} $(LAYOUT_RUN) flow/tree_trial.tcl \
+	    > $(TRIALS_BUILD)/{}/cts.log 2>&1; echo "trial {}: exit $$?"'
+	@for trial in $(TREE_TRIALS); do \
+	  echo "== $$trial"; \
+	  grep -E 'clock duty: (built|final) all|clock latency: [0-9]+ buffers|cts: the core clock pins spread|CTS-0912' \
+	    $(TRIALS_BUILD)/$$trial/cts.log || echo "trial $$trial: no figures"; \
+	done

@@ -55,7 +55,9 @@ estimate_parasitics -placement
 # only where both stages have the same cell, load and input slew, which the builder
 # does not hold to. sg13g2_buf_4 rises 20 to 30 ps slower than it falls at the slow
 # corner and is left out.
-set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+if {![info exists cts_cells]} {
+    set cts_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+}
 # A leaf takes one sink less than the fanout limit, so every leaf has room for a
 # spare flop now and for a register that a later change adds.
 clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_skew $cts_max_skew \
@@ -72,17 +74,27 @@ foreach mode $modes {
     read_constraints constraints/ssu_$mode.sdc
 }
 set_mode $timing_mode
+# A trial of the tree (flow/tree_trial.tcl) may leave passes out.
 source flow/clock_duty.tcl
 source flow/clock_latency.tcl
+if {![info exists tree_passes]} {
+    set tree_passes {latency size balance}
+}
 estimate_parasitics -placement
-trim_latency
-estimate_parasitics -placement
+if {"latency" in $tree_passes} {
+    trim_latency
+    estimate_parasitics -placement
+}
 duty_spread built
-duty_resize
-estimate_parasitics -placement
-duty_balance
-estimate_parasitics -placement
-duty_spread balanced
+if {"size" in $tree_passes} {
+    duty_resize
+    estimate_parasitics -placement
+}
+if {"balance" in $tree_passes} {
+    duty_balance
+    estimate_parasitics -placement
+}
+duty_spread passes
 
 # SETUP REPAIR
 estimate_parasitics -placement

@@ -1,0 +1,32 @@
+# TREE TRIAL
+# The clock tree stage on the placed layout in SSU_BUILD with the cells and passes
+# of one trial, named by SSU_TREE_TRIAL. The stage reports the spread of the high
+# phase over the core clock pins as built, after its passes and at its end.
+set trial $::env(SSU_TREE_TRIAL)
+set buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+switch -- $trial {
+    release_2_0 {
+        set cts_cells [concat $buffers {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
+        set tree_passes {}
+    }
+    buffers {
+        set cts_cells $buffers
+        set tree_passes {}
+    }
+    sized {
+        set cts_cells $buffers
+        set tree_passes {size}
+    }
+    balanced {
+        set cts_cells $buffers
+        set tree_passes {size balance}
+    }
+    stage {
+        set cts_cells $buffers
+        set tree_passes {latency size balance}
+    }
+    default {
+        error "tree trial: unknown trial '$trial'"
+    }
+}
+source flow/cts.tcl
