@@ -214,33 +214,36 @@ proc duty_balance {} {
     }
     set below [duty_below $cells $representative]
 
-
+    # A second round from the root sees the branches that the first one sized.
     set changed 0
-    foreach name $cells {
-        if {[[$block findInst $name] isDoNotTouch]} continue
-        set instance [get_cells $name]
-        set master [get_property $instance ref_name]
-        if {$master ni $::duty_balance_cells} continue
-        set pins [dict get $below $name]
-        if {![llength $pins]} continue
-        set output [get_pins -of_objects $instance -filter "direction == output"]
-        set best $master
-        set best_error ""
-        foreach candidate $::duty_balance_cells {
-            if {$candidate eq $::duty_light_cell && [duty_load $output] > $::duty_small_cell_load} continue
-            replace_cell $instance $candidate
-            set error 0.0
-            foreach pin $pins {
-                set offset [duty_offset $pin]
-                set error [expr {max($error, abs($offset))}]
+    for {set round 1} {$round <= 2} {incr round} {
+        foreach name $cells {
+            if {[[$block findInst $name] isDoNotTouch]} continue
+            set instance [get_cells $name]
+            set master [get_property $instance ref_name]
+            if {$master ni $::duty_balance_cells} continue
+            set pins [dict get $below $name]
+            if {![llength $pins]} continue
+            set output [get_pins -of_objects $instance -filter "direction == output"]
+            set best $master
+            set best_error ""
+            foreach candidate $::duty_balance_cells {
+                if {$candidate eq $::duty_light_cell && [duty_load $output] > $::duty_small_cell_load} continue
+                replace_cell $instance $candidate
+                set error 0.0
+                foreach pin $pins {
+                    set offset [duty_offset $pin]
+                    set error [expr {max($error, abs($offset))}]
+                }
+                if {$best_error eq "" || $error < $best_error - 0.0005} {
+                    set best $candidate
+                    set best_error $error
+                }
             }
-            if {$best_error eq "" || $error < $best_error - 0.0005} {
-                set best $candidate
-                set best_error $error
-            }
+            replace_cell $instance $best
+            if {$best ne $master} { incr changed }
         }
-        replace_cell $instance $best
-        if {$best ne $master} { incr changed }
+        estimate_parasitics -placement
     }
     puts "clock duty: balancing changed $changed tree cells"
     return $changed
