@@ -359,3 +359,150 @@ The lesser points were taken into the plan before the RTL was written:
   check's lower edge of 51%. The plan now says when the outline is derived again.
 - The idle goal was checked against its floor: the map writes and the ``clk_bx``
   side stay.
+
+Revision D: duty-cycle margin of the core clock
+-----------------------------------------------
+
+The plan of revision D, a full-layer revision that gives requirement 8 a margin at
+every clock pin of the core tree, was reviewed against the requirements, the
+plan, release 2.0's specification, the three clock wrappers, the constraints'
+derates, the clock-tree and ECO stages, the phase report and the requirement 8
+scripts, runs r11 and r12, and cell asymmetries recomputed from the kit's slow
+and fast Liberty. No flow was run for the review. The sign convention, the
+budget, the gate cell's figures, the effect of the derate on a phase (about 1 ps
+of pessimism) and the fast corner held, as did insertion delay, skew, the
+latency between modes and the power goals. Rows D5 to D8 were found while the
+revision was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - On release 2.0's layout (``hr``, slow) one ungated register has d = -26 ps and
+       another d = +28 ps, 54 ps apart. The clock mux, the scan mux and the root drive
+       shift every pin by the same amount, and the gate stage touches no ungated pin, so
+       no change there brings both inside the 21 ps that the bar leaves. The first tree
+       rules of the plan (inverters only, or no ``sg13g2_buf_8`` and ``_16``) are those
+       that run r11 measured worse.
+     - serious
+     - The spread is a target of the clock tree stage. The tree is built of buffers
+       only, buffers below 20 fF become ``sg13g2_buf_2``, and each tree buffer, from
+       the root down, takes the size among ``sg13g2_buf_2``, ``_8`` and ``_16`` that
+       brings the pins below it closest to d = 0, timed with the cell in place. The
+       stage stops before routing when the spread over all core clock pins exceeds
+       30 ps at ``hr`` slow. The scan mux is centred by its cells (row D9).
+     - the stop in the tree stage; ``make tree-trials`` (run r13); the spread and
+       centre in check-clock-phases
+   * - D2
+     - The phase report dropped every macro pin, never measured the gates' own clock
+       pins, and judged only the gated pins against 3.6 ns, a limit written in two
+       places. An ungated low phase of 3.594 ns (r11) and one of 3.608 ns (r12, under
+       the new bar) passed. The worst ungated register sits on the bank-channel trunk
+       beside the macros' read clocks, which the routed simulation probed at one macro
+       of eight.
+     - serious
+     - The report judges every clock pin of the core tree (4,019 on the revision's
+       layout: ungated registers with the spares, gated registers of each kind, the
+       gates' clock pins and the eight read clocks) in ``hr`` and ``lr`` at both
+       corners against the bar, with requirement 8's line beside it, and reports the
+       spread and centre of d. Both numbers stand in one file. A pin that cannot be
+       measured fails. The requirement 8 runs probe the timer's worst ungated register
+       and worst read clock besides one flop behind each kind of gate. Release 2.0's
+       layout fails the bar at 3.6034 ns, and its read clocks meet 3.6 ns (3.6213 ns
+       at the worst).
+     - check-clock-phases and check-clock-phases-bad, check-req8-routed, all in
+       ``make signoff``; release 2.0's layout in run r13
+   * - D3
+     - The run on the synthesized netlist cut the gated nets at the gate, so the gate
+       saw an ideal slew and 30 fF: ``sg13g2_slgcp_1`` with ``sg13g2_buf_2`` gives
+       d = -32 ps there against -18 ps in the layout. Release 2.0's synthesized figure,
+       3.614 ns, is already under the bar.
+     - moderate
+     - The run cuts the nets behind each gate's root buffer and behind the scan mux.
+       Each cut driver gets the load of the first tree stage, and each clock pin on a
+       cut net the slew of the slowest leaf, both read off the routed layout and kept
+       in the tests' own file. The scripts find the stage by following the wrapper's
+       cells. The duty table has a column for these conditions.
+     - check-req8 in ``make signoff``; the synthesized column of the duty table
+   * - D4
+     - ``sg13g2_mux2_1`` gives +25 ps at 5 fF and -16 ps at 108 fF, and a NAND stage
+       +42 to +65 ps at 23 fF. The tree builder decides the load behind the gate, so
+       the stage's sign and slew would follow the layout.
+     - moderate
+     - ``ssu_clk_gate`` is ``sg13g2_slgcp_1``, then ``sg13g2_dlygate4sd2_1``, then a
+       ``sg13g2_buf_8`` that is kept by the flow and roots the gated tree. The delay cell
+       drives only the buffer's input, and the three cells are placed side by side.
+     - the wrapper's rows of the duty table and check-duty; check-clock-tree's slews
+   * - D5
+     - The tree builder balances the branches behind the gates without the delay of
+       the new output stage. On the first routed layout the gated registers came at
+       2.21 to 2.40 ns and the rest at 1.76 to 1.99 ns (``hr`` slow), and the core skew
+       read 0.635 ns against the limit of 0.6 ns.
+     - serious
+     - The tree stage puts chains of up to four ``sg13g2_buf_2`` ahead of each branch
+       that leads only to ungated registers and macros, until its middle latency meets
+       that of the gated registers (24 buffers on 6 branches). Skew 0.367 ns and
+       insertion delay 2.610 ns on the next layout. Building the gated trees first, or
+       leaving the stage's cells free while the tree is built, left the builder's own
+       skew at 0.42 and 0.46 ns.
+     - check-clock-tree in ``make signoff``; run r13
+   * - D6
+     - With ``sg13g2_dlygate4sd1_1`` as the delay cell, chosen from the Liberty at a
+       leaf slew of 0.12 ns, the gate cell is 4 to 5 ps worse at the real leaf slews
+       (40 to 60 ps), and an engine's root buffer drives 130 fF and adds -9 ps. The
+       engine-gated registers reached d = -25 ps.
+     - moderate
+     - ``sg13g2_dlygate4sd2_1``, which falls about 8 ps slower again at its load. A trial
+       layout with the smaller cell stopped in the tree stage at a spread of 31.6 ps.
+     - the stop in the tree stage; check-duty
+   * - D7
+     - Not worked in the review: the repairs of the route and ECO stages may resize
+       tree cells, which would move the phases measured in the tree stage.
+     - moderate
+     - Every tree cell and every cell of the gates' output stages is kept by the later
+       stages. The ECO report lists each resized cell.
+     - the ECO report of runs r13 and r14, which list no tree cell; check-clock-phases
+       on the final layout
+   * - D8
+     - The latency trim brings the ungated branches up to the gated registers, so the
+       insertion delay rises from 2.180 ns (release 2.0) to 2.610 ns, 90 ps under the
+       limit of 2.7 ns.
+     - minor
+     - None. A delay cell with less delay leaves the engine-gated registers short
+       (row D6).
+     - check-clock-tree in ``make signoff``
+   * - D9
+     - With the NAND scan mux and an ``sg13g2_inv_2`` root driver, every core pin moved
+       by -53 ps at the slow corner and -21 ps at the fast one, twice what the Liberty
+       gives for the changed root cells alone, and the middle of the spread sat at
+       d = -27 ps (slow).
+     - minor
+     - The root inverter pair was sized on the timer, on one tree: the sizes tried moved
+       the middle by up to 44 ps at slow, and an ``sg13g2_inv_8`` as the second inverter
+       put it 0.7 ps under d = 0 at slow and 3.3 ps over at fast. The tree stage then
+       balances towards d = 0 on every layout (row D1).
+     - the centre figures of check-clock-phases; run r13
+
+The lesser points were taken into the plan:
+
+- The mux cell adds +34 ps as placed in release 2.0's scan mux. The scan mux is
+  now two ``sg13g2_nand2_2`` stages of equal load, which cancel, followed by the
+  inverter pair, of which the second, an ``sg13g2_inv_8``, drives the tree root.
+  Its size was chosen on the timer by moving the middle of the spread to
+  d = 0 (row D9).
+- A NAND stage cancels only at a small load, so each NAND of the scan mux drives
+  one cell input.
+- Light inverters change sign between corners, so the tree uses no inverters and
+  the only pair is the scan mux's, which is sized as a whole.
+- The delay of the gate stage makes each gate's clock earlier than its flops', and
+  the enable's setup pays for it. The phase report gives the enable slack and the
+  gate-to-register delay of every kind.
+- The scan mux module is shared by both trees, and its instance names changed with
+  its cells in one commit, together with the scripts that name them.
+

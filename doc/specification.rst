@@ -257,9 +257,9 @@ The clock mux has a latch-based clock gate on each of ``clk_hr`` and ``clk_lr``.
 The enable of each gate is the rate bit synchronized into that gate's clock by
 two flip-flops, and interlocked with the other gate's synchronized state, so a
 gate opens only after the other has closed. The gated clocks are combined by
-an OR gate, which is low while both are stopped. The flops of the mux run on
-``clk_hr`` and ``clk_lr`` directly, are reset by their own reset synchronizers,
-and are not scanned.
+an OR built of two inverters and a NAND, which is low while both are stopped.
+The flops of the mux run on ``clk_hr`` and ``clk_lr`` directly, are reset by
+their own reset synchronizers, and are not scanned.
 
 The control word's rate bit changes one edge after the write is taken. The old
 clock then gives two more edges before its gate closes on a low phase, and the
@@ -358,37 +358,79 @@ Clock trees and ECO stage
 -------------------------
 
 The trees are built after placement, behind the clock mux and the two scan
-muxes, with a skew bound of 0.3 ns. They use ``sg13g2_buf_2``, ``_8`` and ``_16``
-and the inverters, and leave out ``sg13g2_buf_4``, whose rise is 20 to 35 ps
-slower than its fall at the slow corner and would narrow the high phase of the
-core clock at every stage (requirement 8). A leaf drives at most 7 registers.
+muxes, with a skew bound of 0.3 ns, of ``sg13g2_buf_2``, ``_8`` and ``_16`` only.
+A leaf drives at most 7 registers. A register clock gate (section Clock gates)
+is followed inside ``ssu_clk_gate`` by a delay cell and a root buffer, and the
+tree behind the gate starts at that buffer. Gate, delay cell and buffer are
+moved to the median of their flops after global placement and stand side by
+side. The clock tree stage then runs three passes on the core tree, described in
+section Clock duty: a latency trim, a sizing by load and a balance of the duty
+cycle. Every tree cell and every cell of the gates' output stages is kept by the
+repairs of the later stages.
 
-A register clock gate (section Clock gates) drives one ``sg13g2_buf_2``, its
-output stage inside ``ssu_clk_gate``, and the tree behind the gate starts at that
-buffer. The gate cell rises slower than it falls, more so the larger its load,
-and its slow rise also delays the rise through the next stage, both of which
-narrow the high phase of the clock at every flop behind it. The buffer's input is
-the smallest load that a stage can offer, and repair leaves it as it is. The two
-gates of the clock mux drive its matched inverters directly. Each gate and its
-stage are moved to the median of their flops after global placement, so that
-the gated net is short. Gated and ungated sinks are balanced together by the
-tree builder.
-
-The core clock leaves the scan mux with its high phase about 20 ps wider than
-its low phase at the slow corner: the mux cell widens it by about 40 ps, and the
-inverter pair after it, two ``sg13g2_inv_2`` of which the second drives the tree
-root, takes part of that back. The gated flops lose about 30 ps of high phase at
-their gate, and the lightly loaded buffers of the tree widen the high phase on
-some branches and narrow it on others by up to 20 ps, so the split leaves both
-phases above 3.6 ns at every flop. The shortest high and low phase at every gated
-flop is reported in ``hr`` and ``lr`` at both corners, with the same limit of
-3.6 ns as requirement 8, and the ungated flops' shortest phases are printed
-beside them.
+The builder balances the branches behind the gates without the delay of their
+output stage, about 0.55 ns at the slow corner, so the gated registers would come
+about 0.4 ns after the rest of the core tree. Each branch that leads only to
+ungated registers and macros therefore gets a chain of up to four
+``sg13g2_buf_2`` at its start, until its middle latency meets that of the gated
+registers. Skew, insertion delay from the pin and the ``frm_*`` latency between
+modes are measured on the final layout against 0.6 ns, 2.7 ns and 150 ps.
 
 Every build ends with an ECO stage on the routed database. It loads the three
 modes at both corners with extracted wires, repairs whatever misses setup,
 hold, slew, capacitance or fanout, reroutes only the changed nets and reports
 each change, none included.
+
+Clock duty
+----------
+
+Requirement 8 asks for no core-clock phase under 3.6 ns. In ``hr`` half the
+period is 3.636 ns, so every cell between the clock pin and a clock pin of the
+core tree must leave the high phase within 36 ps of it. We write the high phase
+at a pin as half the period plus d, and hold a design bar of 3.615 ns for both
+phases, d within 21 ps of zero, at every clock pin of the core tree:
+registers gated and ungated, the gates' own clock pins and the macros' read
+clocks, in ``hr`` and ``lr``, at the slow and the fast corner, routed with
+extracted wires and the 5% derate, and in both requirement 8 simulations.
+Requirement 8's 3.6 ns stays the requirement's line and is reported beside the
+bar. The bar stands in one file of the tests and is held by ``make signoff``.
+
+A cell adds to d its fall delay less its rise delay, and an inverting cell first
+swaps the phases. Each asymmetry is cancelled where it arises:
+
+* Clock mux. Gate, ``sg13g2_inv_4`` and the combining ``sg13g2_nand2_2`` as in
+  section Rate switch. Their shifts are the same for every pin of the tree.
+* Scan mux. Two ``sg13g2_nand2_2`` stages of equal load form the mux and cancel
+  each other, where a ``sg13g2_mux2_1`` added about 35 ps. The inverter pair
+  after them, an ``sg13g2_inv_2`` and an ``sg13g2_inv_8`` that drives the tree
+  root, was sized on the timer so that the middle of the spread lies at
+  d = 0. The module serves both trees.
+* Register gates. ``sg13g2_slgcp_1`` rises about 20 to 25 ps slower than it falls
+  at the slow corner. ``sg13g2_dlygate4sd2_1`` after it falls about 30 ps slower
+  than it rises at its load of one ``sg13g2_buf_8`` input, and the buffer, which
+  the flow keeps, roots the gated tree, so the load and slew of both cells are
+  fixed by the wrapper and not by the tree builder.
+* Tree. Buffers only, since an inverter pair cancels only with equal cell, load
+  and slew. A buffer that drives under 20 fF becomes ``sg13g2_buf_2``, which stays
+  within 3 ps there, while a lightly loaded ``sg13g2_buf_8`` or ``_16`` adds 6 to
+  8 ps. Each tree buffer, from the root down, then takes the size among
+  ``sg13g2_buf_2`` (up to 30 fF), ``_8`` and ``_16`` that brings the pins below
+  it closest to d = 0, timed with placement wires and the cell in place.
+
+The stage measures the spread of d over all core clock pins at ``hr`` slow and
+stops before routing when it exceeds 30 ps. The phase check on the final layout
+reports the spread and its centre in each mode and corner, traces the pin with
+the largest \|d\| of each kind stage by stage, and compares each stage with the
+kit's Liberty at the traced load and slews. The duty table below is generated
+from those traces by ``make duty-table``, with a column for the conditions of
+the synthesized run.
+
+The gate's output stage and the gated tree make each gate's clock earlier than
+its registers', by about 0.7 to 1.5 ns at the slow corner, and the enable's setup
+pays for it. The phase check reports the worst enable slack of each kind of gate
+at ``hr`` slow.
+
+.. include:: duty_table.rst
 
 Spare cells
 -----------
