@@ -3,33 +3,33 @@ ssu,bench_first_word_cycles,12
 ssu,bench_regions_per_kcycle,1000
 ssu,bench_regions_per_kcycle_fixed_seeds,668
 ssu,bench_regions_per_kcycle_sector_seeds,895
-ssu,cell_area_um2,510955
+ssu,cell_area_um2,521836
 ssu,core_area_um2,2.36441e+06
 ssu,die_area_um2,2.41862e+06
 ssu,excepted_endpoints,1902
 ssu,exceptions,12
-ssu,hold_slack_ns,0.071174
+ssu,hold_slack_ns,0.06811
 ssu,max_delays_ns,7
 ssu,period_ns,7.272
-ssu,power_mw,53.2166
-ssu,setup_slack_ns,0.479758
-ssu,synth_cells,20621
+ssu,power_mw,55.803
+ssu,setup_slack_ns,0.775409
+ssu,synth_cells,20657
 ssu,timed_endpoints,31710
-ssu,wire_length_um,2.53095e+06
+ssu,wire_length_um,2.66804e+06
 ssu_idle,bench_first_word_cycles,12
 ssu_idle,bench_regions_per_kcycle,1000
 ssu_idle,bench_regions_per_kcycle_fixed_seeds,668
 ssu_idle,bench_regions_per_kcycle_sector_seeds,895
-ssu_idle,cell_area_um2,510955
+ssu_idle,cell_area_um2,521836
 ssu_idle,core_area_um2,2.36441e+06
 ssu_idle,die_area_um2,2.41862e+06
 ssu_idle,excepted_endpoints,1902
 ssu_idle,exceptions,12
-ssu_idle,hold_slack_ns,0.071174
+ssu_idle,hold_slack_ns,0.06811
 ssu_idle,max_delays_ns,7
 ssu_idle,period_ns,7.272
-ssu_idle,power_mw,22.8549
-ssu_idle,setup_slack_ns,0.479758
-ssu_idle,synth_cells,20621
+ssu_idle,power_mw,23.4607
+ssu_idle,setup_slack_ns,0.775409
+ssu_idle,synth_cells,20657
 ssu_idle,timed_endpoints,31710
-ssu_idle,wire_length_um,2.53095e+06
+ssu_idle,wire_length_um,2.66804e+06
