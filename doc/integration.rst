@@ -7,12 +7,13 @@ fills the centre column and the band above the macros. The ports are defined in
 LEIPZIG-SSU interface. These notes give what the chip top needs to place, power,
 clock and time the block.
 
-Figures that come from a layout name it. They come from run r12, the release
-run of release 2.0 (revision C), unless a row names run r08, the release run of
-release 1.0, whose layout release 1.1 (run r09) kept for its base layers. The
-outline, the pins and their order, the keep-outs, the supply stripes and the
-port budgets are the same in all three releases. The section Releases 1.1 and
-2.0 at the end says what changed for the chip top.
+Figures that come from a layout name it. They come from run r14, the release
+run of release 2.1 (revision D), unless a row names run r12, the release run of
+release 2.0 (revision C), or run r08, the release run of release 1.0, whose
+layout release 1.1 (run r09) kept for its base layers. The outline, the pins and
+their order, the keep-outs, the supply stripes and the port budgets are the same
+in all four releases. The sections on the releases at the end say what changed
+for the chip top.
 
 Outline
 -------
@@ -45,7 +46,7 @@ We ask the chip top to keep these rules over the block:
   shapes, and TopMetal1 from x = 16.54 to 1,946.54 um over the whole height,
   which covers every supply stripe.
 * TopMetal2 is left to the chip. The block draws nothing on it (the final DEFs
-  and LEFs of runs r08 and r12 hold no TopMetal2 shape), and the chip's power
+  and LEFs of runs r08, r12 and r14 hold no TopMetal2 shape), and the chip's power
   straps and wide wires can cross the block there.
 * The south edge has no pins. The other edges need room outside the die for
   wires to reach the pins on their layers.
@@ -79,7 +80,7 @@ The four clock pins are centred on the middle of the north edge on Metal4, 4.8
 um apart, in the order ``clk_bx``, ``clk_hr``, ``clk_lr``, ``clk_scan``, so
 ``clk_hr`` is next to ``clk_lr``.
 
-The pins lie as follows (ssu_pins.csv of runs r08 and r12, which are equal):
+The pins lie as follows (ssu_pins.csv of runs r08, r12 and r14, which are equal):
 
 ========================================== ===== ===== ======== ==========================
 pins                                       edge  count layers   position (um)
@@ -120,7 +121,7 @@ VSS     26      2.2 um    75.6 um   x = 17.64 um           x = 1,907.64 um
 ======= ======= ========= ========= ====================== ==============
 
 The stripes start 7.56 um inside the west core edge and run from the south edge
-of the die to the north edge (layouts of runs r08 and r12). The chip feeds the block from
+of the die to the north edge (layouts of runs r08, r12 and r14). The chip feeds the block from
 its TopMetal2 straps, which run east to west over the block and meet the stripes
 of their own net through TopVia2.
 
@@ -154,10 +155,10 @@ pairs of straps at y (um)                        feeds  VDD      VDD     VSS    
 ================================================ ====== ======== ======= ======== =======
 
 Every case meets the 3% limit, and the first row reproduces the signed-off
-figure of run r08. On release 2.0's layout and its workload power of 53.22 mW,
-the assumed feed points give 0.240% on VDD (2.88 mV) and 0.240% on VSS
-(2.88 mV), sign-off ``ir`` and ``make ir-maps`` of run r12; the other cases were
-not run again. With two pairs on the block the worse rail moves by at most
+figure of run r08. On release 2.1's layout and its workload power of 55.80 mW,
+the assumed feed points give 0.253% on VDD (3.04 mV) and 0.241% on VSS
+(2.90 mV), sign-off ``ir`` and ``make ir-maps`` of run r14 (release 2.0: 0.240%
+on both, run r12); the other cases were not run again. With two pairs on the block the worse rail moves by at most
 0.12 points of the supply over the cases we ran, and a third pair halves it. A
 single pair over the middle gives 1.7 times the assumed figure, and a single
 pair near one end up to four times, worst at the far end of the stripes. A pair
@@ -170,11 +171,11 @@ the heights it uses. If they differ from 150 and 1,050 um, we rerun the analysis
 with its feed points, and ``make ir-maps`` draws the map of each rail from that
 sign-off run.
 
-On the workload the block draws 53.22 mW (run r12, mode ``hr``, typical corner,
+On the workload the block draws 55.80 mW (run r14, mode ``hr``, typical corner,
 sign-off ``power``), of which the macros take 23.36 mW, and on the workload's idle
-window (400 to 1,900 ns, no request in the block) 22.86 mW, of which the macros
-take 10.89 mW (sign-off ``power`` of signoff/ssu_idle.toml, run r12). Release
-1.1 drew 66.65 and 39.53 mW.
+window (400 to 1,900 ns, no request in the block) 23.46 mW, of which the macros
+take 10.89 mW (sign-off ``power`` of signoff/ssu_idle.toml, run r14). Release
+2.0 drew 53.22 and 22.86 mW, and release 1.1 66.65 and 39.53 mW.
 
 Clocks
 ------
@@ -220,18 +221,23 @@ clock with no phase shorter than 3.6 ns, and the switch completes within eight
 ``clk_lr`` cycles. While a request is in the block, at most one rate switch may
 fall into the 16 core cycles for which ``frm_ready`` may be low.
 
-================================================== =============== ============ ===============================
-rate switch figure                                 limit           measured     from
-================================================== =============== ============ ===============================
-shortest core clock phase, synthesized netlist     >= 3.6 ns       3.614 ns     ``make check-req8``, run r12
-shortest phase, routed netlist, slow and fast      >= 3.6 ns       3.604 ns,    ``make check-req8-routed``,
-                                                                   3.626 ns     run r12
-longest switch                                     <= 8 ``clk_lr`` 5.49 cycles  ``make check-req8``, run r12
-================================================== =============== ============ ===============================
+=================================================== =============== ============ ===============================
+rate switch figure                                  limit           measured     from
+=================================================== =============== ============ ===============================
+shortest core clock phase, synthesized netlist      >= 3.6 ns       3.633 ns     ``make check-req8``, run r14
+shortest phase, routed netlist, slow and fast       >= 3.6 ns       3.625 ns,    ``make check-req8-routed``,
+                                                                    3.631 ns     run r14
+shortest phase at every core clock pin, hr, slow    >= 3.6 ns       3.6235 ns,   ``make check-clock-phases``,
+and fast                                                            3.6306 ns    run r14
+longest switch                                      <= 8 ``clk_lr`` 5.50 cycles  ``make check-req8``, run r14
+=================================================== =============== ============ ===============================
 
-Both runs probe a flop behind each kind of clock gate besides the ungated
-pins, and ``make check-clock-phases`` gives the shortest phase at every flop
-behind a gate: 3.603 ns at the slow corner in ``hr`` (run r12).
+The block holds itself to a bar of 3.615 ns on the same figures (LEIPZIG-SSU
+specification, section Clock duty), so it uses at most 21 ps of the 36 ps of
+duty-cycle distortion that requirement 8 allows in ``hr``. The figures assume a
+clock at the pins whose high and low phases are equal, as the block's SDC gives
+it, and a clock that comes with up to 15 ps of distortion still leaves every
+core phase at 3.6 ns or more.
 
 The port budgets of the core interface count from the mean arrival of the core
 clock at the block's port registers. The framer and the packet sender must take
@@ -244,27 +250,27 @@ mode  corner    mean arrival at the ``frm_*``  range at those registers (ns)
                 and ``pkt_*`` registers, from
                 the pin (ns)
 ===== ========= ============================== ==================================
-hr    slow      2.065                          2.000 to 2.100
-hr    typical   1.323                          1.287 to 1.343
-hr    fast      0.887                          0.865 to 0.898
-lr    slow      2.039                          1.974 to 2.074
-lr    typical   1.307                          1.270 to 1.327
-lr    fast      0.877                          0.855 to 0.888
+hr    slow      2.417                          2.344 to 2.584
+hr    typical   1.543                          1.497 to 1.639
+hr    fast      1.045                          1.012 to 1.102
+lr    slow      2.408                          2.336 to 2.575
+lr    typical   1.538                          1.491 to 1.634
+lr    fast      1.042                          1.009 to 1.099
 ===== ========= ============================== ==================================
 
 The figures are the late arrivals of the rising core clock at the 93 registers
-of ``frm_*`` and ``pkt_*`` in the hand-off timing summary of run r12
+of ``frm_*`` and ``pkt_*`` in the hand-off timing summary of run r14
 (ssu_timing.txt, with the hand-off SPEF of each corner). The sign-off's
 ``clocks`` check of the same run, over its core port registers, gives means of
-2.067 ns (slow), 1.303 ns (typical) and 0.872 ns (fast) in hr. At the registers
-behind ``frm_*`` and ``pkt_ready``, ``make check-clock-tree`` finds at most 23 ps
-(slow) and 9 ps (fast) between lr and hr (``port_latency_delta``, run r12),
-against a limit of 150 ps. ``clk_bx`` arrives at its port registers at 1.408 ns
-(slow), 0.907 ns (typical) and 0.624 ns (fast), and ``clk_scan`` at 1.859, 1.170
-and 0.789 ns in mode ``shift`` (sign-off ``clocks``, run r12). At these registers
-the core clock arrives 0.226 ns later than in release 1.0 at the slow corner
-(1.839 ns in hr, run r08), so a chip top that balanced its tree to release 1.0's
-views must take the new ones.
+2.275 ns (slow), 1.425 ns (typical) and 0.950 ns (fast) in hr. At the registers
+behind ``frm_*`` and ``pkt_ready``, ``make check-clock-tree`` finds at most 6 ps
+(slow) and 2 ps (fast) between lr and hr (``port_latency_delta``, run r14),
+against a limit of 150 ps. ``clk_bx`` arrives at its port registers at 1.135 ns
+(slow), 0.722 ns (typical) and 0.492 ns (fast), and ``clk_scan`` at 2.172, 1.358
+and 0.904 ns in mode ``shift`` (sign-off ``clocks``, run r14). At the core port
+registers the core clock arrives 0.352 ns later than in release 2.0 at the slow
+corner (2.065 ns in hr, run r12), so a chip top that balanced its tree to
+release 2.0's views must take the new ones.
 
 Resets
 ------
@@ -397,8 +403,8 @@ Scan
 The block has eight chains. Chains 0 and 1 hold the ``clk_bx`` registers and
 chains 2 to 7 the core registers. All of them shift on ``clk_scan`` in
 ``test_mode``. The 14 flops of the clock mux and the 44 spare flops are left off
-the chains. In the final netlist of run r12 (``make scan-figures``) the chains
-are:
+the chains. In the final netlist of run r14 (``make scan-figures``) the chains
+are, as in run r12:
 
 ===== =============================================== ======
 chain main units                                      flops
@@ -426,15 +432,15 @@ the block and appear in both netlists, so the chip top needs no action for them.
 They serve a metal-only change of the block, which connects a spare by new wires
 and takes its inputs off the tie net (LEIPZIG-SSU specification, section Spare
 cells). The 44 spare flops are clocked by the core tree (34) or the ``clk_bx``
-tree (10), never behind a clock gate, and are off the scan chains (run r12).
+tree (10), never behind a clock gate, and are off the scan chains (run r14).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/ssu/handoff, running the flow
 from synthesis to the routed layout where needed, and ``make signoff`` runs the
-full sign-off on the same layout. The folder handed off with release 2.0 is that
-of run r12. Its manifest.csv lists every file with its size, sha256, the command that made it,
+full sign-off on the same layout. The folder handed off with release 2.1 is that
+of run r14. Its manifest.csv lists every file with its size, sha256, the command that made it,
 the commit (clean tree) and the layout it rests on, and the chip top should
 check the files against it before use.
 
@@ -531,3 +537,26 @@ chain release 1.0   release 1.1   release 2.0
 Every view of release 2.0's hand-off folder is new, since its base layers are
 new. The port budgets in its SDC are the same; the clock arrivals at the port
 registers moved, and are given above under Clocks.
+
+Release 2.1
+-----------
+
+Release 2.1 (revision D) is a full-layer revision of release 2.0 that gives
+requirement 8 a margin at every clock pin of the core tree (LEIPZIG-SSU
+specification, section Clock duty). It changes cells on the clock paths only:
+the output stage of every register clock gate, the scan muxes of both trees and
+the core tree. Ports, pins and their order, the outline, the keep-outs, the
+supply stripes, the port budgets, the scan chains and the spare cells are those
+of release 2.0. For the chip top:
+
+* The core clock reaches the port registers about 0.35 ns later at the slow
+  corner (2.417 ns against 2.065 ns in hr, mean at ``frm_*`` and ``pkt_*``), and
+  ``clk_bx`` about 0.27 ns earlier (1.135 ns against 1.408 ns). The tables under
+  Clocks give release 2.1's figures, and every view of its hand-off folder is new.
+* The block draws 2.59 mW more on the workload (55.80 mW) and 0.61 mW more on the
+  idle window (23.46 mW), nearly all of it in the clock tree.
+* The shortest core clock phase is 3.6235 ns at the slow corner and 3.6306 ns at
+  the fast one, over all 4,019 core clock pins (run r14), where release 2.0 had
+  3.6034 ns. A clock that reaches the pins with up to 15 ps of duty-cycle
+  distortion keeps every core phase at 3.6 ns or more.
+

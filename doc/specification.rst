@@ -330,7 +330,8 @@ The outline stands while the starting utilization stays inside 52 +- 1%, and is
 derived again at 52% and 1.6:1 only below that. Revision C's netlist, with the
 clock gates and without the cone entries' load multiplexers, has 372,821 um2 of
 cells and adds 66,532 um2 in the scan swap, which starts at 51.15%, so the
-outline, the pins and the macro rows are those of release 1.0.
+outline, the pins and the macro rows are those of release 1.0. Revision D's
+clock cells bring it to 51.32% (run r14).
 
 The macros stand in two columns of four, flush with the south core edge. Each
 column has a 60 um side channel on its outer side. In a bank the lower macro is

@@ -22,6 +22,8 @@ r09 release 1.1, revision B         4c214f1 0        0        +0.083    0       
 r10 revision C baseline, no gates   f80692f 0        0        +0.082    0        -     525,070    `r10 <r10_revision_c_baseline.rst>`_
 r11 clock gates and their tree      e3d4f65 0        0        +0.071    0        0     510,955    `r11 <r11_gates_and_tree.rst>`_
 r12 release 2.0, clean checkout     8af96be 0        0        +0.071    0        0     510,955    `r12 <r12_release_2_0.rst>`_
+r13 revision D layouts, tree trials 1ba2718 0        0        +0.068    0        0     521,836    `r13 <r13_revision_d.rst>`_
+r14 release 2.1, clean checkout     388b3c6 0        0        +0.068    0        0     521,836    `r14 <r14_release_2_1.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
@@ -29,15 +31,17 @@ trial global route at placement. In r03 hold is before the repair at global
 route, at the fast corner. From r04 on the figures are the sign-off's, with its
 own extraction: WNS is the worst setup slack when positive (r04 +1.066 ns, r05
 +0.880 ns, r06 +0.871 ns, r07 to r09 +0.929 ns, r10 +0.926 ns, r11 and r12
-+0.480 ns), hold the worst over all modes at the fast corner. From r07 on the
-layout holds the 374 spare cells. In r09 the figures are the same for release
-1.0 and for revision B, which uses four of the spares. In r10 the DRC deck was
-not run. r11 records several layouts of one line of work; its row gives the
-last, the layout of commit e3d4f65, which r12 rebuilt.
++0.480 ns, r13 and r14 +0.775 ns), hold the worst over all modes at the fast
+corner. From r07 on the layout holds the 374 spare cells. In r09 the figures
+are the same for release 1.0 and for revision B, which uses four of the spares.
+In r10 the DRC deck was not run. r11 records several layouts of one line of
+work; its row gives the last, the layout of commit e3d4f65, which r12 rebuilt.
+r13 likewise gives the layout of commit 1ba2718, signed off on the development
+machine, which r14 rebuilt.
 
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
 the root buffer trial of r07 (`root_buffer_trial.rst <root_buffer_trial.rst>`_).
 The hand-off read-back (`handoff_readback.rst <handoff_readback.rst>`_) is that
 of r09 and covers the hand-off folders of both configurations of release 1.1;
-release 2.0's read-back is in r12.
+release 2.0's read-back is in r12 and release 2.1's in r14.
