@@ -423,8 +423,8 @@ stops before routing when it exceeds 30 ps. The phase check on the final layout
 reports the spread and its centre in each mode and corner, traces the pin with
 the largest \|d\| of each kind stage by stage, and compares each stage with the
 kit's Liberty at the traced load and slews. The duty table below is generated
-from those traces by ``make duty-table``, with a column for the conditions of
-the synthesized run.
+from those traces by ``make duty-table``, here on the layout of run r14, with a
+column for the conditions of the synthesized run.
 
 The gate's output stage and the gated tree make each gate's clock earlier than
 its registers', by about 0.7 to 1.5 ns at the slow corner, and the enable's setup
