@@ -78,6 +78,33 @@ picture-units, picture-final        written
 The ECO stage added 27 cells, resized 11 and routed 66 nets again; none of them
 is a cell of a clock tree or of a gate's output stage.
 
+Duty table against the timer
+----------------------------
+
+``make check-duty`` recomputed every stage of the worst pin of each kind from
+the kit's Liberty at the traced load and slews, and compared the sum with the
+timer's d at the pin (ps, ``hr``; all 42 sinks of the three modes passed, each
+stage printed in the build log). The gap splits into what the wires add and what
+the cells add beyond the Liberty, that is the 5% derate and the one traced load
+that stands for both edges:
+
+=================== ======= ======= ======= ====== ====== ======= ======= ======= ====== ======
+kind                slow                                  fast
+------------------- ------------------------------------- -------------------------------------
+\                   timer   Liberty gap     wires  cells  timer   Liberty gap     wires  cells
+=================== ======= ======= ======= ====== ====== ======= ======= ======= ====== ======
+ungated             -12.5   -0.1    -12.5   -2.4   -10.1  +5.4    +9.6    -4.3    -1.5   -2.8
+engine              -7.5    +2.6    -10.1   -2.2   -7.9   +4.3    +7.6    -3.3    -1.2   -2.0
+cone entry          +4.8    +14.0   -9.2    -2.3   -6.9   +2.2    +6.5    -4.3    -1.3   -3.1
+result queue        -4.8    +5.8    -10.6   -2.5   -8.1   +2.2    +6.1    -3.9    -1.4   -2.5
+request queue       +5.1    +13.7   -8.7    -2.3   -6.3   +2.5    +6.1    -3.6    -1.4   -2.1
+gate clock pin      +8.6    +11.8   -3.2    -2.0   -1.2   +3.4    +5.2    -1.8    -1.0   -0.8
+macro read clock    -12.3   -1.9    -10.4   -2.6   -7.8   +3.7    +7.9    -4.2    -1.1   -3.1
+=================== ======= ======= ======= ====== ====== ======= ======= ======= ====== ======
+
+At no traced cell does the timer's asymmetry differ from the Liberty's by more
+than 2.1 ps; the gaps build up over paths of 12 to 19 cells.
+
 Release 2.0 against release 2.1
 -------------------------------
 
