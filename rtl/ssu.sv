@@ -1,6 +1,11 @@
 // Calorimeter-seeded stub selector of the tracker readout chip.
 module ssu #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 4,
+`ifdef SSU_MAP_DEPTH
+  parameter int MAP_DEPTH = `SSU_MAP_DEPTH
+`else
+  parameter int MAP_DEPTH = 256
+`endif
 ) (
   input  logic         clk_bx,
   input  logic         clk_hr,
@@ -37,42 +42,44 @@ module ssu #(
   logic rst_core_sync_n;
   /* verilator lint_on SYNCASYNCNET */
 
-  logic         bank_wr_en;
-  logic [7:0]   bank_wr_addr;
-  logic [255:0] bank_wr_data;
-  logic [3:0]         rd_en;
-  logic [3:0][7:0]    rd_addr;
-  logic [3:0][63:0]   rd_data;
+  localparam int ADDRESS_BITS = $clog2(MAP_DEPTH);
 
-  logic         req_valid;
-  logic [7:0]   req_crossing;
-  logic [10:0]  req_seed;
-  logic [4:0]   req_energy;
-  logic         req_orbit_last;
-  logic [1:0]   k_minus1;
-  logic         cone_write;
-  logic [4:0]   cone_index;
-  logic [23:0]  cone_data;
-  logic [23:0]  cone_entry;
-  logic         rate_lr;
-  logic         hold;
+  logic                         bank_wr_en;
+  logic [ADDRESS_BITS-1:0]      bank_wr_addr;
+  logic [255:0]                 bank_wr_data;
+  logic [3:0]                   rd_en;
+  logic [3:0][ADDRESS_BITS-1:0] rd_addr;
+  logic [3:0][63:0]             rd_data;
 
-  logic [2:0]        queue_count;
-  logic              queue_pop;
-  logic [3:0][2:0]   bank_busy;
-  logic [3:0][3:0]   slot_first;
-  logic [3:0][3:0]   slot_second;
-  logic [2:0]        dispatch_engine;
-  logic [7:0]        address_first;
-  logic [7:0]        address_second;
-  logic              result_space;
-  logic              dispatch_valid;
-  logic [10:0]       context_low;
-  logic [7:0]        context_half_width;
-  logic [3:0]        context_pred_bend;
-  logic [2:0]        context_bend_width;
-  logic [1:0]        context_k_minus1;
-  logic [7:0]        context_tag;
+  logic                    req_valid;
+  logic [ADDRESS_BITS-1:0] req_crossing;
+  logic [10:0]             req_seed;
+  logic [4:0]              req_energy;
+  logic                    req_orbit_last;
+  logic [1:0]              k_minus1;
+  logic                    cone_write;
+  logic [4:0]              cone_index;
+  logic [23:0]             cone_data;
+  logic [23:0]             cone_entry;
+  logic                    rate_lr;
+  logic                    hold;
+
+  logic [2:0]              queue_count;
+  logic                    queue_pop;
+  logic [3:0][2:0]         bank_busy;
+  logic [3:0][3:0]         slot_first;
+  logic [3:0][3:0]         slot_second;
+  logic [2:0]              dispatch_engine;
+  logic [ADDRESS_BITS-1:0] address_first;
+  logic [ADDRESS_BITS-1:0] address_second;
+  logic                    result_space;
+  logic                    dispatch_valid;
+  logic [10:0]             context_low;
+  logic [7:0]              context_half_width;
+  logic [3:0]              context_pred_bend;
+  logic [2:0]              context_bend_width;
+  logic [1:0]              context_k_minus1;
+  logic [7:0]              context_tag;
 
   logic [3:0]        read_valid;
   logic [3:0][2:0]   read_engine;
@@ -141,7 +148,9 @@ module ssu #(
   );
 
   // INTAKE AND MAP
-  ssu_intake u_intake (
+  ssu_intake #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_intake (
     .clk_bx        (clk_bx_int),
     .rst_bx_sync_n (rst_bx_sync_n),
     .stub_in       (stub_in),
@@ -152,7 +161,9 @@ module ssu #(
   );
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    ssu_bank u_bank (
+    ssu_bank #(
+      .MAP_DEPTH (MAP_DEPTH)
+    ) u_bank (
       .clk_bx          (clk_bx_int),
       .clk_core        (clk_core),
       .test_mode       (test_mode),
@@ -167,7 +178,9 @@ module ssu #(
   end
 
   // PACKETS AND CONE TABLE
-  ssu_pkt_rx u_pkt_rx (
+  ssu_pkt_rx #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_pkt_rx (
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
     .pkt_data       (pkt_data),
@@ -201,7 +214,8 @@ module ssu #(
 
   // DISPATCH AND SCHEDULE
   ssu_dispatch #(
-    .NUM_ENGINES (NUM_ENGINES)
+    .NUM_ENGINES (NUM_ENGINES),
+    .MAP_DEPTH   (MAP_DEPTH)
   ) u_dispatch (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
@@ -232,7 +246,9 @@ module ssu #(
     .context_tag        (context_tag)
   );
 
-  ssu_sched u_sched (
+  ssu_sched #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_sched (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .slot_first      (slot_first),

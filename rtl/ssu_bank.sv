@@ -1,21 +1,23 @@
 // Map bank of two macros, written on clk_bx and read on the core clock.
-module ssu_bank (
-  input  logic        clk_bx,
-  input  logic        clk_core,
-  input  logic        test_mode,
-  input  logic        rst_core_sync_n,
-  input  logic        wr_en,
-  input  logic [7:0]  wr_addr,
-  input  logic [63:0] wr_data,
-  input  logic        rd_en,
-  input  logic [7:0]  rd_addr,
-  output logic [63:0] rd_data
+module ssu_bank #(
+  parameter int MAP_DEPTH = 256
+) (
+  input  logic                         clk_bx,
+  input  logic                         clk_core,
+  input  logic                         test_mode,
+  input  logic                         rst_core_sync_n,
+  input  logic                         wr_en,
+  input  logic [$clog2(MAP_DEPTH)-1:0] wr_addr,
+  input  logic [63:0]                  wr_data,
+  input  logic                         rd_en,
+  input  logic [$clog2(MAP_DEPTH)-1:0] rd_addr,
+  output logic [63:0]                  rd_data
 );
 
-  logic        rd_en_q;
-  logic [7:0]  rd_addr_q;
-  logic [31:0] low_dout;
-  logic [31:0] high_dout;
+  logic                         rd_en_q;
+  logic [$clog2(MAP_DEPTH)-1:0] rd_addr_q;
+  logic [31:0]                  low_dout;
+  logic [31:0]                  high_dout;
 
   // READ ADDRESS REGISTERS
   // The enable is cleared synchronously and the address has no reset.
@@ -26,7 +28,9 @@ module ssu_bank (
   end
 
   // MACROS
-  ssu_sram_2p u_sram_low (
+  ssu_sram_2p #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_sram_low (
     .clk_a     (clk_bx),
     .a_en      (wr_en),
     .a_addr    (wr_addr),
@@ -38,7 +42,9 @@ module ssu_bank (
     .test_mode (test_mode)
   );
 
-  ssu_sram_2p u_sram_high (
+  ssu_sram_2p #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_sram_high (
     .clk_a     (clk_bx),
     .a_en      (wr_en),
     .a_addr    (wr_addr),

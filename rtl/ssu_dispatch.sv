@@ -1,58 +1,60 @@
 // Window arithmetic, request queue and choice of engine and bank cycles.
 module ssu_dispatch #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 4,
+  parameter int MAP_DEPTH = 256
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        test_mode,
-  input  logic                        req_valid,
-  input  logic [7:0]                  req_crossing,
-  input  logic [10:0]                 req_seed,
-  input  logic                        req_orbit_last,
-  input  logic [1:0]                  req_k_minus1,
-  input  logic [23:0]                 cone_entry,
-  output logic [2:0]                  queue_count,
-  output logic                        queue_pop,
-  input  logic [3:0][2:0]             bank_busy,       // address cycles E+1 to E+3
-  output logic [3:0][3:0]             slot_first,      // table entry of the crossing N read
-  output logic [3:0][3:0]             slot_second,     // table entry of the crossing N+1 read
-  output logic [2:0]                  dispatch_engine,
-  output logic [7:0]                  address_first,
-  output logic [7:0]                  address_second,
-  input  logic                        result_space,
-  output logic                        dispatch_valid,
-  output logic [NUM_ENGINES-1:0]      engine_start,
-  output logic [NUM_ENGINES-1:0]      engine_next,
-  output logic [10:0]                 context_low,
-  output logic [7:0]                  context_half_width,
-  output logic [3:0]                  context_pred_bend,
-  output logic [2:0]                  context_bend_width,
-  output logic [1:0]                  context_k_minus1,
-  output logic [7:0]                  context_tag
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
+  input  logic                         req_valid,
+  input  logic [$clog2(MAP_DEPTH)-1:0] req_crossing,
+  input  logic [10:0]                  req_seed,
+  input  logic                         req_orbit_last,
+  input  logic [1:0]                   req_k_minus1,
+  input  logic [23:0]                  cone_entry,
+  output logic [2:0]                   queue_count,
+  output logic                         queue_pop,
+  input  logic [3:0][2:0]              bank_busy,       // address cycles E+1 to E+3
+  output logic [3:0][3:0]              slot_first,      // table entry of the crossing N read
+  output logic [3:0][3:0]              slot_second,     // table entry of the crossing N+1 read
+  output logic [2:0]                   dispatch_engine,
+  output logic [$clog2(MAP_DEPTH)-1:0] address_first,
+  output logic [$clog2(MAP_DEPTH)-1:0] address_second,
+  input  logic                         result_space,
+  output logic                         dispatch_valid,
+  output logic [NUM_ENGINES-1:0]       engine_start,
+  output logic [NUM_ENGINES-1:0]       engine_next,
+  output logic [10:0]                  context_low,
+  output logic [7:0]                   context_half_width,
+  output logic [3:0]                   context_pred_bend,
+  output logic [2:0]                   context_bend_width,
+  output logic [1:0]                   context_k_minus1,
+  output logic [7:0]                   context_tag
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int ADDRESS_BITS = $clog2(MAP_DEPTH);
 
-  logic [8:0]  offset;
-  logic [7:0]  half_width;
-  logic [10:0] centre;
-  logic [10:0] window_low;
-  logic        two_banks;
-  logic [7:0]  address_next;
+  logic [8:0]              offset;
+  logic [7:0]              half_width;
+  logic [10:0]             centre;
+  logic [10:0]             window_low;
+  logic                    two_banks;
+  logic [ADDRESS_BITS-1:0] address_next;
 
-  logic [QUEUE_DEPTH-1:0][10:0] queue_low_q;
-  logic [QUEUE_DEPTH-1:0][7:0]  queue_half_width_q;
-  logic [QUEUE_DEPTH-1:0][3:0]  queue_pred_bend_q;
-  logic [QUEUE_DEPTH-1:0][2:0]  queue_bend_width_q;
-  logic [QUEUE_DEPTH-1:0][1:0]  queue_k_minus1_q;
-  logic [QUEUE_DEPTH-1:0][7:0]  queue_first_q;
-  logic [QUEUE_DEPTH-1:0][7:0]  queue_second_q;
-  logic [QUEUE_DEPTH-1:0]       queue_two_q;
-  logic [QUEUE_DEPTH-1:0]       queue_write;
-  logic [QUEUE_DEPTH-1:0]       queue_clk;
-  logic [1:0]                   write_pointer_q;
-  logic [1:0]                   read_pointer_q;
-  logic [2:0]                   count_q;
+  logic [QUEUE_DEPTH-1:0][10:0]             queue_low_q;
+  logic [QUEUE_DEPTH-1:0][7:0]              queue_half_width_q;
+  logic [QUEUE_DEPTH-1:0][3:0]              queue_pred_bend_q;
+  logic [QUEUE_DEPTH-1:0][2:0]              queue_bend_width_q;
+  logic [QUEUE_DEPTH-1:0][1:0]              queue_k_minus1_q;
+  logic [QUEUE_DEPTH-1:0][ADDRESS_BITS-1:0] queue_first_q;
+  logic [QUEUE_DEPTH-1:0][ADDRESS_BITS-1:0] queue_second_q;
+  logic [QUEUE_DEPTH-1:0]                   queue_two_q;
+  logic [QUEUE_DEPTH-1:0]                   queue_write;
+  logic [QUEUE_DEPTH-1:0]                   queue_clk;
+  logic [1:0]                               write_pointer_q;
+  logic [1:0]                               read_pointer_q;
+  logic [2:0]                               count_q;
 
   logic [1:0]  phase_q;
   logic [2:0]  class_low;          // cycles E+1 to E+3 only
@@ -89,7 +91,7 @@ module ssu_dispatch #(
   assign centre = req_seed + {{2{offset[8]}}, offset};
   assign window_low = centre - {3'b000, half_width};
   assign two_banks = ({1'b0, window_low[8:0]} + {1'b0, half_width, 1'b0}) >= 10'd512;
-  assign address_next = req_orbit_last ? 8'd0 : req_crossing + 8'd1;
+  assign address_next = req_orbit_last ? ADDRESS_BITS'(0) : req_crossing + ADDRESS_BITS'(1);
 
   // REQUEST QUEUE
   // The write stays a load condition behind the gate. Every gate is open in
@@ -262,6 +264,6 @@ module ssu_dispatch #(
   assign context_pred_bend = queue_pred_bend_q[read_pointer_q];
   assign context_bend_width = queue_bend_width_q[read_pointer_q];
   assign context_k_minus1 = queue_k_minus1_q[read_pointer_q];
-  assign context_tag = queue_first_q[read_pointer_q];
+  assign context_tag = queue_first_q[read_pointer_q][7:0];
 
 endmodule

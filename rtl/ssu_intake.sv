@@ -1,20 +1,24 @@
 // Stub intake, sorting each crossing into the four bank write words.
-module ssu_intake (
-  input  logic         clk_bx,
-  input  logic         rst_bx_sync_n,
-  input  logic [127:0] stub_in,
-  input  logic         stub_bc0,
-  output logic         wr_en,
-  output logic [7:0]   wr_addr,
-  output logic [255:0] wr_data
+module ssu_intake #(
+  parameter int MAP_DEPTH = 256
+) (
+  input  logic                         clk_bx,
+  input  logic                         rst_bx_sync_n,
+  input  logic [127:0]                 stub_in,
+  input  logic                         stub_bc0,
+  output logic                         wr_en,
+  output logic [$clog2(MAP_DEPTH)-1:0] wr_addr,
+  output logic [255:0]                 wr_data
 );
 
-  logic [127:0] stub_q;
-  logic         bc0_q;
-  logic [7:0]   last_crossing_q;   // map address of the previous crossing
-  logic [7:0]   crossing;
-  logic         orbit_synced_q;
-  logic [255:0] binned;
+  localparam int ADDRESS_BITS = $clog2(MAP_DEPTH);
+
+  logic [127:0]            stub_q;
+  logic                    bc0_q;
+  logic [ADDRESS_BITS-1:0] last_crossing_q;   // map address of the previous crossing
+  logic [ADDRESS_BITS-1:0] crossing;
+  logic                    orbit_synced_q;
+  logic [255:0]            binned;
 
   // STUB REGISTER
   always_ff @(posedge clk_bx) begin
@@ -23,11 +27,12 @@ module ssu_intake (
   end
 
   // CROSSING COUNTER
-  assign crossing = bc0_q ? 8'd0 : last_crossing_q + 8'd1;
+  // The count wraps at the map depth, and the orbit signal starts it again at 0.
+  assign crossing = bc0_q ? ADDRESS_BITS'(0) : last_crossing_q + ADDRESS_BITS'(1);
 
   always_ff @(posedge clk_bx or negedge rst_bx_sync_n) begin
     if (!rst_bx_sync_n) begin
-      last_crossing_q <= 8'd0;
+      last_crossing_q <= ADDRESS_BITS'(0);
     end else begin
       last_crossing_q <= crossing;
     end

@@ -1,24 +1,28 @@
 // Packet intake, decode, control word and rate-switch hold.
-module ssu_pkt_rx (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [31:0] pkt_data,
-  input  logic        pkt_valid,
-  output logic        pkt_ready,
-  input  logic [2:0]  queue_count,    // request queue entries
-  input  logic        queue_pop,      // dispatch at this edge
-  output logic        req_valid,
-  output logic [7:0]  req_crossing,
-  output logic [10:0] req_seed,
-  output logic [4:0]  req_energy,
-  output logic        req_orbit_last,
-  output logic [1:0]  k_minus1,
-  output logic        cone_write,
-  output logic [4:0]  cone_index,
-  output logic [23:0] cone_data,
-  output logic        rate_lr,
-  output logic        hold
+module ssu_pkt_rx #(
+  parameter int MAP_DEPTH = 256
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [31:0]                  pkt_data,
+  input  logic                         pkt_valid,
+  output logic                         pkt_ready,
+  input  logic [2:0]                   queue_count,    // request queue entries
+  input  logic                         queue_pop,      // dispatch at this edge
+  output logic                         req_valid,
+  output logic [$clog2(MAP_DEPTH)-1:0] req_crossing,
+  output logic [10:0]                  req_seed,
+  output logic [4:0]                   req_energy,
+  output logic                         req_orbit_last,
+  output logic [1:0]                   k_minus1,
+  output logic                         cone_write,
+  output logic [4:0]                   cone_index,
+  output logic [23:0]                  cone_data,
+  output logic                         rate_lr,
+  output logic                         hold
 );
+
+  localparam int ADDRESS_BITS = $clog2(MAP_DEPTH);
 
   localparam logic [1:0] TYPE_REQUEST = 2'b00;
   localparam logic [1:0] TYPE_WRITE = 2'b01;
@@ -63,7 +67,8 @@ module ssu_pkt_rx (
   assign control_write = is_write & (packet_q[29:24] == CONTROL_ADDRESS);
 
   assign req_valid = is_request;
-  assign req_crossing = packet_q[7:0];
+  // Crossing bit 8 sits in packet bit 25, which a map of 256 ignores.
+  assign req_crossing = ADDRESS_BITS'({packet_q[25], packet_q[7:0]});
   assign req_seed = packet_q[18:8];
   assign req_energy = packet_q[23:19];
   assign req_orbit_last = packet_q[24];

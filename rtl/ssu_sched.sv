@@ -1,24 +1,28 @@
 // Bank read tables, read addresses and crossbar selects.
-module ssu_sched (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [3:0][3:0] slot_first,
-  input  logic [3:0][3:0] slot_second,
-  input  logic [2:0]      dispatch_engine,
-  input  logic [7:0]      address_first,
-  input  logic [7:0]      address_second,
-  output logic [3:0][2:0] bank_busy,
-  output logic [3:0]      rd_en,
-  output logic [3:0][7:0] rd_addr,
-  output logic [3:0]      read_valid,       // aligned with rd_data
-  output logic [3:0][2:0] read_engine,
-  output logic [3:0]      read_crossing
+module ssu_sched #(
+  parameter int MAP_DEPTH = 256
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [3:0][3:0]                   slot_first,
+  input  logic [3:0][3:0]                   slot_second,
+  input  logic [2:0]                        dispatch_engine,
+  input  logic [$clog2(MAP_DEPTH)-1:0]      address_first,
+  input  logic [$clog2(MAP_DEPTH)-1:0]      address_second,
+  output logic [3:0][2:0]                   bank_busy,
+  output logic [3:0]                        rd_en,
+  output logic [3:0][$clog2(MAP_DEPTH)-1:0] rd_addr,
+  output logic [3:0]                        read_valid,       // aligned with rd_data
+  output logic [3:0][2:0]                   read_engine,
+  output logic [3:0]                        read_crossing
 );
 
-  logic [3:0][3:0]      busy_q;
-  logic [3:0][3:0][2:0] engine_q;
-  logic [3:0][3:0][7:0] address_q;
-  logic [3:0][3:0]      crossing_q;
+  localparam int ADDRESS_BITS = $clog2(MAP_DEPTH);
+
+  logic [3:0][3:0]                   busy_q;
+  logic [3:0][3:0][2:0]              engine_q;
+  logic [3:0][3:0][ADDRESS_BITS-1:0] address_q;
+  logic [3:0][3:0]                   crossing_q;
 
   logic [3:0][2:0]      track_valid_q;
   logic [3:0][2:0][2:0] track_engine_q;
@@ -28,10 +32,10 @@ module ssu_sched (
   // Entry i is the read whose address register loads i edges from now.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar i = 0; i < 4; i++) begin : g_entry
-      logic       shift_busy;
-      logic [2:0] shift_engine;
-      logic [7:0] shift_address;
-      logic       shift_crossing;
+      logic                    shift_busy;
+      logic [2:0]              shift_engine;
+      logic [ADDRESS_BITS-1:0] shift_address;
+      logic                    shift_crossing;
 
       if (i < 3) begin : g_shift
         assign shift_busy = busy_q[b][i+1];
@@ -41,7 +45,7 @@ module ssu_sched (
       end else begin : g_last
         assign shift_busy = 1'b0;
         assign shift_engine = 3'd0;
-        assign shift_address = 8'd0;
+        assign shift_address = ADDRESS_BITS'(0);
         assign shift_crossing = 1'b0;
       end
 
