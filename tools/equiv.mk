@@ -1,8 +1,8 @@
 # EQUIVALENCE
 .PHONY: equiv equiv_bad
 
-equiv: build/ssu/placed.def
+equiv: $(BUILD)/placed.def
 	LAYOUT_RUN="$(LAYOUT_RUN)" SYNTHESIS="$(SYNTHESIS)" tools/equiv.sh
 
-equiv_bad: build/ssu/placed.def
+equiv_bad: $(BUILD)/placed.def
 	LAYOUT_RUN="$(LAYOUT_RUN)" SYNTHESIS="$(SYNTHESIS)" tools/equiv_bad.sh

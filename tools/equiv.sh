@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${SSU_BUILD:-build/ssu}
-folder=$(realpath -m build)/equiv
+folder=$(realpath -m "$build")/equiv
 netlist=""
 while [ $# -gt 0 ]; do
   case $1 in
@@ -22,7 +22,13 @@ budget_rtl=300
 budget_placed=200
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-macro_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+# The map depth follows the synthesis script: 256 takes no define.
+map_depth=${SSU_MAP_DEPTH:-256}
+macro_lib=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_${map_depth}x32_c2_bm_bist_slow_1p08V_125C.lib
+depth_define=()
+if [ "$map_depth" != 256 ]; then
+  depth_define=(-D "SSU_MAP_DEPTH=$map_depth")
+fi
 start=$SECONDS
 
 fail() {
@@ -89,7 +95,7 @@ strip_scan_out "$folder/synth/ssu.synth.v" "$inputs/ssu.synth.v" || fail "scan_o
 strip_scan_out "$netlist" "$inputs/ssu.placed.v" || fail "scan_out not taken off $netlist"
 
 # REFERENCE
-$synthesis ref --top ssu --lib "$cell_lib" --lib "$macro_lib" --remove-port scan_out \
+$synthesis ref --top ssu "${depth_define[@]}" --lib "$cell_lib" --lib "$macro_lib" --remove-port scan_out \
   --threads $threads --findings "$folder/ref.findings" \
   -o "$inputs/ref.v" rtl/*.sv > "$folder/ref.log" 2>&1 \
   || fail "reference not written, see $folder/ref.log"

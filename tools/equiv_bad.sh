@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${SSU_BUILD:-build/ssu}
 layout_run=${LAYOUT_RUN:-laypnr -exit}
-folder=$(realpath -m build)/equiv/bad
+folder=$(realpath -m "$build")/equiv/bad
 rm -rf "$folder"
 mkdir -p "$folder"
 
