@@ -1,11 +1,24 @@
 include tools/tools.mk
 
-BUILD := build/ssu
+# LEVELS
+# ssu is release 2.1's block and ssu512 the derivative with the map of 512
+# crossings. Both build from the same RTL and stage scripts, each into its own
+# folder, with the settings of flow/levels/.
+LEVELS := ssu ssu512
+LEVEL ?= ssu
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+include flow/levels/$(LEVEL).mk
+BUILD := build/$(LEVEL)
 export SSU_BUILD := $(BUILD)
+export SSU_LEVEL := $(LEVEL)
+export SSU_MAP_DEPTH := $(MAP_DEPTH)
+LEVEL_SETTINGS := flow/levels/$(LEVEL).mk flow/levels/$(LEVEL).tcl
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(LEVEL_SETTINGS)
 SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
@@ -22,9 +35,9 @@ place: $(BUILD)/placed.def
 # Each stage depends on a stamp that holds the hash of its inputs. The stamp is
 # rewritten only when that hash changes, so a stage is redone on new content and
 # never on a new date alone.
-INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
+INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/levels/$(LEVEL).mk
 INPUTS_floorplan := $(BUILD)/synth/ssu.synth.v $(SDC) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl $(SCAN_SWAP)
+    flow/floorplan.tcl flow/macros.tcl flow/ties.tcl flow/pins.tcl $(PIN_FILE) flow/pdn.tcl $(SCAN_SWAP)
 INPUTS_global_place := $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/gates.tcl flow/spares.tcl $(SCAN_STITCH)
 INPUTS_detail_place := $(BUILD)/global_place.odb $(SDC) $(FLOW_COMMON) flow/resize.tcl
 INPUTS_repair := $(BUILD)/detail_place.odb $(SDC) $(FLOW_COMMON) flow/repair.tcl
@@ -67,7 +80,7 @@ $(BUILD)/placed.def: $(BUILD)/stamps/repair.hash
 	$(LAYOUT_RUN) flow/repair.tcl > $(BUILD)/repair.log 2>&1 || (tail -20 $(BUILD)/repair.log; exit 1)
 
 # EARLY SIGN-OFF
-SIGNOFF_CONFIG ?= signoff/ssu.toml
+SIGNOFF_CONFIG := $(firstword $(SIGNOFF_CONFIGS))
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
@@ -98,49 +111,80 @@ include tests/power/power.mk
 
 # SIGN-OFF GROUPS
 # Every run of the sign-off command gets its own folder, since a run empties it.
-.PHONY: function ci
+.PHONY: function ci ci-level
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)
 
-# FULL SIGN-OFF
-# Rebuilds the layout to GDS through the ECO stage and the hand-off views, then
-# runs the sign-off command on the workload and on its idle window, the own checks
-# and the analyses. The two sign-off runs go one after the other, since each loads
-# the machine on its own. Every step runs, and the target fails if any did.
-SIGNOFF_OUT := build/signoff/ssu
+# FULL SIGN-OFF OF ONE LEVEL
+# Rebuilds the level's layout to GDS through the ECO stage and the hand-off views,
+# then runs the sign-off command on each of its configurations, the own checks and
+# the analyses. The sign-off runs go one after the other, since each loads the
+# machine on its own. Every step runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 IDLE_CONFIG := signoff/ssu_idle.toml
 IDLE_SIGNOFF_OUT := build/signoff/ssu_idle
-OWN_CHECKS := check-req8 check-req8-routed check-req8-bad check-xstate check-scan check-sram-inputs \
-    check-floorplan check-clock-tree check-clock-phases check-clock-phases-bad check-duty check-duty-bad \
-    check-pins check-pins-bad check-handoff check-gates enable-duty check-antenna-strict check-antenna-strict-bad
-ANALYSIS_STEPS := ir-maps power-summary power-compare scan-figures picture-units picture-final
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
-signoff: gds handoff equiv
+signoff-level: gds handoff equiv
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed=$$((failed + 1)); \
-	signoff run $(IDLE_CONFIG) --out $(IDLE_SIGNOFF_OUT) || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --out build/signoff/$$(basename $$config .toml) || failed=$$((failed + 1)); \
+	done; \
 	for check in $(OWN_CHECKS) $(ANALYSIS_STEPS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/ssu.v || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
 	done; \
+	echo "signoff: $(LEVEL): $$failed steps failed"; \
+	test $$failed -eq 0
+
+# FULL SIGN-OFF
+# Both levels, then the check that the block of release 2.1 came out unchanged.
+signoff:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) --no-print-directory check-ssu-frozen || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
-# CONTINUOUS INTEGRATION
-# The function checks, the flow through placement with its own checks, early
-# sign-off of the placed layout and equivalence of its netlist with the RTL.
-CI_STEPS := function check-gates enable-duty check-antenna-strict-bad place early equiv check-floorplan check-pins check-scan check-sram-inputs
+# RELEASE 2.1 UNCHANGED
+# The final DEF of ssu must equal release 2.1's, so that nothing made for the
+# derivative moves the block whose views were handed off.
+FROZEN_DEF := tests/frozen/ssu_release_2_1.sha256
 
+.PHONY: check-ssu-frozen check-ssu-frozen-bad
+
+check-ssu-frozen:
+	tests/frozen/check_frozen.sh $(FROZEN_DEF) build/ssu/final/ssu.def
+
+check-ssu-frozen-bad:
+	tests/frozen/check_frozen_bad.sh $(FROZEN_DEF) build/ssu/final/ssu.def build/ssu/checks/frozen_bad
+
+# CONTINUOUS INTEGRATION
+# For each level: the function checks, the flow through placement with its own
+# checks, early sign-off of the placed layout and equivalence of its netlist with
+# the RTL.
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ci-level > build/ci_$$level.log 2>&1; status=$$?; \
+	  cat build/ci_$$level.log; \
+	  passed=$$((passed + $$(grep -c '^ci: .* passed$$' build/ci_$$level.log))); \
+	  failed=$$((failed + $$(grep -c '^ci: .* FAILED$$' build/ci_$$level.log))); \
+	  test $$status -eq 0 || grep -q '^ci: .* FAILED$$' build/ci_$$level.log || failed=$$((failed + 1)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-level:
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $(LEVEL) $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "ci: $(LEVEL) $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $(LEVEL) $$step FAILED"; fi; \
+	done; \
 	test $$failed -eq 0
 include tests/clock_tree/clock_tree.mk
 include tests/clock_tree/duty_table.mk

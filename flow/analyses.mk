@@ -1,7 +1,7 @@
 # ANALYSES
 # Pictures and figures for the chip top, read from a finished sign-off folder and
 # the final netlist. These targets never start a layout stage or a sign-off run.
-SIGNOFF_OUT ?= build/signoff/ssu
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 ANALYSES := $(BUILD)/analyses
 ANALYSES_LABEL ?=
 

@@ -8,7 +8,7 @@ gds: $(BUILD)/final/ssu.gds
 
 # CONTENT STAMPS
 # Each stage starts from the database that the stage before it saved.
-INPUTS_cts = $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/spare_clocks.tcl flow/clock_duty.tcl flow/clock_latency.tcl
+INPUTS_cts = $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/spare_clocks.tcl flow/clock_duty.tcl flow/clock_latency.tcl flow/read_clock.tcl
 INPUTS_route = $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/route_layers.tcl flow/timing.tcl flow/band_count.tcl
 INPUTS_eco = $(BUILD)/route.odb $(SDC) $(FLOW_COMMON) flow/eco.tcl flow/timing.tcl
 INPUTS_final = $(BUILD)/eco.odb $(SDC) $(FLOW_COMMON) flow/finish.tcl

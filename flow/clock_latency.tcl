@@ -59,6 +59,7 @@ proc trim_latency {} {
     set target [latency_middle $gated]
     puts [format "clock latency: registers behind gates at %.3f ns (middle)" $target]
 
+    set trim_kinds [expr {$::read_clock_lead > 0 ? {ungated} : {ungated macro}}]
     set trimmed [dict create]
     set branches 0
     set groups 0
@@ -73,6 +74,11 @@ proc trim_latency {} {
         }
         set pins [dict get $below $name]
         set kinds [lsort -unique [lmap pin $pins { dict get $kind_of [get_full_name $pin] }]]
+        # A read clock that leads its registers is timed by the read clock pass.
+        if {$::read_clock_lead > 0 && $kinds eq "macro"} {
+            dict set trimmed $name 1
+            continue
+        }
         if {[llength $pins] && [llength [lsearch -all -inline -not -regexp $kinds {^(ungated|macro)$}]] == 0
                 && [string match clkbuf_* $name]} {
             # A branch of ungated pins only
@@ -88,7 +94,7 @@ proc trim_latency {} {
         set loose {}
         foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
             set load_name [get_full_name $load]
-            if {[dict exists $kind_of $load_name] && [dict get $kind_of $load_name] in {ungated macro}} {
+            if {[dict exists $kind_of $load_name] && [dict get $kind_of $load_name] in $trim_kinds} {
                 lappend loose $load
             }
         }

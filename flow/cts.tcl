@@ -94,6 +94,11 @@ if {"balance" in $tree_passes} {
     duty_balance
     estimate_parasitics -placement
 }
+if {$read_clock_lead > 0} {
+    source flow/read_clock.tcl
+    lead_read_clocks $read_clock_lead
+    estimate_parasitics -placement
+}
 duty_spread passes
 
 # SETUP REPAIR
@@ -120,6 +125,10 @@ foreach scene $all_scenes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_cell_usage > $reports/cts_cells.rpt
+
+if {$read_clock_lead > 0} {
+    read_clock_report
+}
 
 # The build stops here, before routing, when the core tree spreads the high phase
 # by more than the limit.

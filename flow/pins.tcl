@@ -15,7 +15,6 @@ proc ports_matching {pattern} {
 # east edges beside the north band (Metal3, Metal5), and along the north edge
 # (Metal2, Metal4) with the four clock pins at its middle, clk_hr next to clk_lr.
 # Each pin is 0.2 um wide and 0.72 um deep, centred at the point that the file gives.
-set pin_file flow/pin_order.csv
 set pin_shapes {Metal2 {0.2 0.72} Metal4 {0.2 0.72} Metal3 {0.72 0.2} Metal5 {0.72 0.2}}
 set signal_ports [ports_matching {.}]
 set listed {}

@@ -3,8 +3,14 @@ set design ssu
 set build_dir $::env(SSU_BUILD)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set thread_count 8
+
+# The level's own settings: outline, macro master, pin positions and clock tree plan.
+set level ssu
+if {[info exists ::env(SSU_LEVEL)]} {
+    set level $::env(SSU_LEVEL)
+}
+source flow/levels/$level.tcl
 
 # Technology and cell views as the sign-off reads them, from the kit's flow platform.
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -27,9 +33,6 @@ set signal_layers Metal1-Metal5
 set site CoreSite
 
 # FLOORPLAN
-# The outline comes from the 52% derivation in the specification's floorplan section.
-set core_sites 4047                 ;# 1,942.56 um
-set core_rows 322                   ;# 1,217.16 um
 set margin_sites 21                 ;# 10.08 um
 set margin_rows 2                   ;# 7.56 um
 set scan_flop sg13g2_sdfrbpq_1

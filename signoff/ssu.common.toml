@@ -11,10 +11,6 @@ sdc = ["constraints/ssu_lr.sdc"]
 name = "shift"
 sdc = ["constraints/ssu_shift.sdc"]
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # PORTS BEYOND THE SPECIFICATION'S MODES
 # While the chains shift, the functional ports still reach scan flops through
 # their data pins, so they get the scan ports' budget against clk_scan.

@@ -6,3 +6,7 @@ patience = 2
 synth = "build/ssu/synth/ssu.synth.v"
 def = "build/ssu/final/ssu.def"
 gds = "build/ssu/final/ssu.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

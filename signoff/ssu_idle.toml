@@ -20,3 +20,7 @@ to_ns = 1900
 [[goal]]
 figure = "power_mw"                   # 0.7 of release 1.1's 39.534 mW on this window
 max = 27.67
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

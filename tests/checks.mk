@@ -1,7 +1,7 @@
 # NETLIST CHECKS
 # These read the synthesized netlist as it stands and never start synthesis.
-CHECKS_NETLIST ?= build/ssu/synth/ssu.synth.v
-CHECKS_BUILD := build/checks
+CHECKS_NETLIST ?= $(BUILD)/synth/ssu.synth.v
+CHECKS_BUILD := $(BUILD)/checks
 REQ8_BUILD ?= $(CHECKS_BUILD)
 
 .PHONY: check-req8 check-req8-bad check-xstate check-xstate-bad
@@ -20,15 +20,15 @@ check-xstate-bad:
 
 # SCAN FLUSH
 # Runs on the netlist written with the chains stitched.
-SCAN_NETLIST ?= build/equiv/ssu.placed.v
+SCAN_NETLIST ?= $(BUILD)/equiv/ssu.placed.v
 
 .PHONY: check-scan check-scan-bad
 
 check-scan:
-	tests/scan/scan_flush.sh $(SCAN_NETLIST) build/ssu/scan_chains.txt $(CHECKS_BUILD)/scan_flush
+	tests/scan/scan_flush.sh $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_flush
 
 check-scan-bad:
-	tests/scan/scan_flush_bad.sh $(SCAN_NETLIST) build/ssu/scan_chains.txt $(CHECKS_BUILD)/scan_flush_bad
+	tests/scan/scan_flush_bad.sh $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_flush_bad
 
 # MACRO INPUT REGISTERS
 # No register in front of a macro's address, data or enable pins may have a
@@ -44,8 +44,8 @@ check-sram-inputs-bad:
 # REQUIREMENT 8 ON THE ROUTED LAYOUT
 # The same switches on the final netlist, with the built trees and extracted
 # wires, at the slow and the fast corner. Both corners run even where the first fails.
-ROUTED_NETLIST ?= build/ssu/final/ssu.v
-ROUTED_PARASITICS ?= build/ssu/handoff
+ROUTED_NETLIST ?= $(BUILD)/final/ssu.v
+ROUTED_PARASITICS ?= $(BUILD)/handoff
 
 .PHONY: check-req8-routed
 

@@ -2,9 +2,9 @@
 # Skew and insertion delay of both trees with the macro clock pins, and the core
 # latency at the frm_* registers, from the layout as it stands. These targets never
 # start a layout stage.
-CLOCK_TREE_DEF ?= build/ssu/final/ssu.def
+CLOCK_TREE_DEF ?= $(BUILD)/final/ssu.def
 CLOCK_TREE_PARASITICS ?= auto
-CLOCK_TREE_BUILD := build/clock_figures
+CLOCK_TREE_BUILD := $(BUILD)/clock_figures
 
 .PHONY: check-clock-tree check-clock-tree-bad check-clock-tree-estimate
 
@@ -18,9 +18,9 @@ check-clock-tree-bad:
 # estimated from placement, so its figures are estimates.
 check-clock-tree-estimate:
 	@test -n "$(LAYOUT_RUN)" || (echo "clock figures: LAYOUT_RUN is not set, include tools/tools.mk"; exit 1)
-	@test -f build/ssu/cts.odb || (echo "clock figures: no build/ssu/cts.odb"; exit 1)
+	@test -f $(BUILD)/cts.odb || (echo "clock figures: no $(BUILD)/cts.odb"; exit 1)
 	@mkdir -p $(CLOCK_TREE_BUILD)/estimate
-	CLOCK_FIGURES_ODB=build/ssu/cts.odb CLOCK_FIGURES_DEF=$(CLOCK_TREE_BUILD)/estimate/cts.def \
+	CLOCK_FIGURES_ODB=$(BUILD)/cts.odb CLOCK_FIGURES_DEF=$(CLOCK_TREE_BUILD)/estimate/cts.def \
 	    $(LAYOUT_RUN) tests/clock_tree/write_def.tcl > $(CLOCK_TREE_BUILD)/estimate/write_def.log 2>&1 \
 	    || (cat $(CLOCK_TREE_BUILD)/estimate/write_def.log; exit 1)
 	tests/clock_tree/clock_figures.sh $(CLOCK_TREE_BUILD)/estimate/cts.def $(CLOCK_TREE_BUILD)/estimate placement
@@ -32,7 +32,7 @@ check-clock-tree-estimate:
 # worst pin (also in shift). The layout's build folder gives the parasitics
 # (handoff/ssu_slow.spef and ssu_fast.spef).
 CLOCK_PHASES_LAYOUT ?= $(BUILD)
-CLOCK_PHASES_BUILD ?= build/phases
+CLOCK_PHASES_BUILD ?= $(BUILD)/phases
 
 .PHONY: check-clock-phases check-clock-phases-bad
 

@@ -4,7 +4,7 @@
 # start a timer session of their own.
 DUTY_TRACES ?= $(CLOCK_PHASES_BUILD)
 DUTY_NETLIST ?= $(BUILD)/synth/ssu.synth.v
-DUTY_BUILD := build/duty
+DUTY_BUILD := $(BUILD)/duty
 DUTY_SCRIPT := tests/clock_tree/liberty_duty.py
 
 .PHONY: check-duty check-duty-bad duty-table

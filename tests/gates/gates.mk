@@ -6,7 +6,7 @@
 .PHONY: check-gates check-gates-bad
 
 check-gates:
-	tests/gates/gates.sh rtl build/checks/gates $(BUILD)/analyses/gate_shares.txt
+	tests/gates/gates.sh rtl $(CHECKS_BUILD)/gates $(BUILD)/analyses/gate_shares.txt
 
 check-gates-bad:
-	tests/gates/gates_bad.sh rtl build/checks/gates_bad
+	tests/gates/gates_bad.sh rtl $(CHECKS_BUILD)/gates_bad

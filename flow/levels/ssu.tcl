@@ -1,0 +1,14 @@
+# MACROS
+set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# FLOORPLAN
+# The outline comes from the 52% derivation in the specification's floorplan section.
+set core_sites 4047                 ;# 1,942.56 um
+set core_rows 322                   ;# 1,217.16 um
+
+# PINS
+set pin_file flow/pin_order.csv
+
+# CLOCK TREE
+# The tree builder's own trunk, and the read clocks balanced with their registers.
+set read_clock_lead 0.0

@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# check_frozen.sh HASH_FILE DEF
+set -euo pipefail
+hash_file=$1
+def=$2
+
+expected=$(awk 'NF { print $1; exit }' "$hash_file")
+if [[ ! "$expected" =~ ^[0-9a-f]{64}$ ]]; then
+  echo "frozen: FAIL, no sha256 in $hash_file"
+  exit 1
+fi
+if [ ! -f "$def" ]; then
+  echo "frozen: FAIL, $def is missing"
+  exit 1
+fi
+
+actual=$(sha256sum "$def" | awk '{ print $1 }')
+if [ "$actual" != "$expected" ]; then
+  echo "frozen: FAIL, $def has sha256 $actual, release 2.1 has $expected"
+  exit 1
+fi
+echo "frozen: PASS, $def equals release 2.1's final DEF ($expected)"
