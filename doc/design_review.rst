@@ -506,3 +506,138 @@ The lesser points were taken into the plan:
 - The scan mux module is shared by both trees, and its instance names changed with
   its cells in one commit, together with the scripts that name them.
 
+
+Derivative ``ssu512``
+---------------------
+
+The plan of the derivative, a map of 512 crossings on eight 512x32 macros beside
+release 2.1, was reviewed against the requirements, the plan, release 2.1's
+specification, interface and integration notes, RTL, constraints, flow and check
+scripts, runs r13 and r14, and the kit's Liberty and LEF of both macros and of the
+scan flop. Cases were worked by reading, and no flow was run. The macro and
+outline arithmetic, the columns, north band and centre column, the pin edges,
+hold at the read-data registers at the fast corner in every mode, the read path
+in ``lr``, the ruling out of a two-cycle read, the request ages (last read at age
+489 or less, the row written again at 494 on the last lap), the orbit wrap at
+address 491, packet bit 25, equal tags 256 crossings apart with results in request
+order, throughput, latency and the defines of the design description held. Row
+M6 corrects a lesser point of the review. Rows M7 and M8 were found while the
+read-path budget and the floorplan were derived for the specification, M7 with
+the timer on release 2.1's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The read path fails at zero skew. ``B_CLK`` to ``B_DOUT`` of the 512x32 is
+       6.571 ns at the slow corner with 8 ps of clock slew and 5.1 fF (6.603 ns at
+       0.1 ns), 6.899 ns with the 5% late derate. ``sg13g2_sdfrbpq_1`` needs 0.32 to
+       0.35 ns of setup at these slews, not the 0.13 ns that the plan's 50 ps
+       implied, which holds only at 2.5 ns of clock slew. 7.272 - 6.899 - 0.335 -
+       0.2 = -0.16 ns. Release 2.1's 256x32 path has about 1.2 ns at zero skew, and
+       the 512x32 is 1.365 ns slower derated. A lead of 0.3 ns leaves 0.10 to
+       0.14 ns before the derates on the branches that ``B_CLK`` and its registers
+       do not share (0.115 ns when they split 1 ns above ``B_CLK``), and release
+       2.1's registers sit in the middle of the tree, which caps the lead at about
+       0.31 ns inside 0.6 ns of skew.
+     - serious
+     - The specification derives the budget from the Liberty (LEIPZIG-SSU
+       specification, section Derivative ``ssu512``, Read path). Every ``B_CLK``
+       must lead its read-data registers by at least 0.241 ns after derates, for
+       ``B_CLK`` slews up to 0.1 ns and ``B_DOUT`` loads up to 20 fF. The tree builds
+       0.45 ns with the registers at the late end of the tree and the two branches
+       split near the leaves (row M7). The clock-tree check reads the bar from
+       tests/clock/read_lead.txt and fails below it.
+     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every macro
+       (planned); sign-off setup on the read path at the slow corner in ``hr``
+   * - M2
+     - The latency trim of the tree stage treats ungated and macro pins alike and
+       adds up to four ``sg13g2_buf_2`` to any branch whose sinks are only of those
+       kinds, until its latency is within half a buffer of the gated middle, so a
+       ``B_CLK`` branch of its own loses its lead. Changing the trim, or planning
+       the trunk for the larger die, in the shared stage also acts on ``ssu``. Its
+       eight ``B_CLK`` pins and its tree move, and main no longer rebuilds release
+       2.1's layout (DEF 84a5726c), whose views were handed off.
+     - serious
+     - The read-clock lead and the trunk plan are settings of the level, with zero
+       lead and release 2.1's tree for ``ssu``. The trim aims a branch that leads
+       only to read clocks at its registers' latency less the lead, and never trims
+       the lead away. ``make signoff`` fails when ``ssu``'s final DEF differs from
+       release 2.1's (sha256 84a5726c).
+     - check-ssu-frozen in ``make signoff``, with check-ssu-frozen-bad as its bad
+       case; the derivative's lead in check-clock-tree (planned)
+   * - M3
+     - The plan gave the macro input figures of ``B_ADDR`` at the smallest slew
+       only. At the slow corner ``B_MEN`` needs +0.32 to +0.97 ns of setup and
+       ``B_REN`` -0.08 to +0.65 ns, and ``B_ADDR`` 0.17 to 1.38 ns of hold.
+     - minor
+     - None needed. Each path is a register and at most one gate in the bank
+       channel, and after the lead it keeps more than 5 ns for setup. The
+       specification tabulates every input pin at the tree's slews, with what the
+       lead costs in setup and gives in hold.
+     - sign-off setup and hold into the macros in every mode at the slow and fast
+       corners; check-sram-inputs
+   * - M4
+     - The sign-off allows twelve bench runs for each design description, and
+       ``ssu``'s list has twelve, so the derivative's cases cannot be added to it.
+     - minor
+     - The derivative's cases (ages 64 and 436, two requests 256 crossings apart,
+       the orbit wrap at address 491, packet bit 25 set and clear, each reset alone
+       and together at its minimum length in mid-traffic, the workload and the
+       latency) go into the runs of its own list, at most twelve, besides
+       ``ssu``'s cases. ``ssu``'s twelve runs keep every check.
+     - the derivative's bench runs in the sign-off of signoff/ssu512.toml
+       (planned); ``ssu``'s twelve runs
+   * - M5
+     - The floorplan check holds the macro master, sites and rows of ``ssu`` in its
+       own code, so it fails the derivative's correct floorplan.
+     - minor
+     - The own checks that hold a level's figures (floorplan rules, pins, scan,
+       clock tree, phases, duty, hand-off read-back) take them from the level's
+       settings.
+     - check-floorplan on both levels, taking the level's settings (planned)
+   * - M6
+     - The specification gave ``ssu``'s north band as about 494 um, and the review
+       took that figure against the plan's 506 um. On release 2.1's layout the band
+       runs from y 719.09 to 1,224.72 um, 505.6 um, from the top of the columns as
+       the macro script snaps them to rows to the top of the core.
+     - minor
+     - The specification now gives about 506 um. The derivative's band is derived
+       in the same way, from the snapped columns (366 um).
+     - check-floorplan, the band's extent in its hit-bus band item
+   * - M7
+     - On release 2.1's final layout (run r14, DEF 84a5726c), timed in ``hr`` at
+       the slow corner with its extracted wires, six of the eight read clocks share
+       only the root buffer of the core tree with their read-data registers, and
+       bank 3's two share one stage more. The latency trim's chains start just below
+       the root on both sides. ``B_CLK`` arrives 1.56 to 1.73 ns (late) after the
+       root's output and its registers 1.41 to 1.52 ns (early), so the derated lead
+       is -0.26 to -0.08 ns and the read path has 0.93 to 1.11 ns of slack, not the
+       1.2 ns it has at zero skew. Built the same way, the derivative's lead of
+       0.45 ns keeps 0.95 x 0.45 - 0.1 x 1.65 = 0.26 ns after derates, 0.02 ns
+       over the bar, and the larger die lengthens both branches.
+     - serious
+     - ``B_CLK`` leaves its registers' path inside the bank channel, no more than
+       about 0.5 ns above its pin, and the registers' side carries the stages that
+       make the lead. No trim chain sits between the two. The planned lead then
+       leaves 0.14 to 0.17 ns over the bar (LEIPZIG-SSU specification, section
+       Derivative ``ssu512``, Read path). The trunk plan in the level's settings
+       gives the point where each read clock leaves.
+     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every macro
+       (planned); the read path measured at placement before the tree; sign-off
+       setup on the read path at the slow corner in ``hr``
+   * - M8
+     - The derivative's north band is 366 um high against 506 um, and the strip
+       above the east column has about 270,000 um2 of rows against 381,000. The
+       packer fills 47% of that strip on release 2.1's layout (check-floorplan,
+       region density), and would fill about two thirds of the smaller one.
+     - minor
+     - None in the plan. The centre column beside it has twice ``ssu``'s area, and
+       the region densities are checked after global placement.
+     - check-floorplan on ``ssu512``, region density after global placement

@@ -324,3 +324,69 @@ sampled before the assertion returns unspecified stubs. A core reset alone leave
 the map and the intake running, so requests after it return the stored stubs. A
 crossing reset alone leaves the core running, and requests for crossings written
 before it still return their stubs.
+
+Derivative ``ssu512``
+---------------------
+
+The derivative ``ssu512`` keeps a map of 512 crossings. Its ports, clocks,
+packets, registers, results, rate switch and resets are those of ``ssu``, and
+every rule of this note holds for it, apart from the differences below.
+
+=========================== ============================================ ============================================
+item                        ``ssu``                                      ``ssu512``
+=========================== ============================================ ============================================
+map                         256 crossings                                512 crossings
+map address of a crossing   crossing number mod 256                      crossing number mod 512
+last lap of an orbit        ends at address 235, followed by address 0   ends at address 491, followed by address 0
+request bits 7:0            crossing field N, bits 7:0                   crossing field N, bits 7:0
+request bit 25              reserved, ignored                            crossing field N, bit 8
+request bits 29:26          reserved, ignored                            reserved, ignored
+``orbit_last`` (bit 24)     N is crossing 3,563 of its orbit, at         N is crossing 3,563 of its orbit, at
+                            address 235                                  address 491
+crossing N+1                address 0 with ``orbit_last``, else          address 0 with ``orbit_last``, else
+                            (N+1) mod 256                                (N+1) mod 512
+output tag (bits 39:32)     crossing field N                             N[7:0], the request's bits 7:0
+request age when taken      64 to 180 crossings                          64 to 436 crossings
+age at the last map read    233 or less                                  489 or less
+=========================== ============================================ ============================================
+
+The crossing field N of ``ssu512`` is {packet bit 25, packet bits 7:0}, the map
+address of the named crossing. The region result is that of section `Region
+result`_ with this N, and crossing N+1 as in the table. In the output word only
+bits 7:0 of N appear.
+
+Request ages in ``ssu512``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request must name a crossing between 64 and 436 crossings old at the edge where
+it is taken. With the allowances of section `Request age`_ (a wait in the block of
+up to 25 crossings, 13 for one rate switch and 10 for ``frm_ready`` low), this holds
+the age at the block's last map read for the request to 489 or less. The row of a
+crossing is written again at its age of 494 at the soonest, when the crossing lies
+on the last lap of an orbit, so the row still holds crossing N and no write of
+that row meets the read. The framer's rule is unchanged: ``frm_ready`` low for at
+most 16 core cycles in all while a request is in the block, with at most one rate
+switch in that time.
+
+Where requests meet in ``ssu512``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of section `Where requests meet`_ hold, and the map of 512 adds these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - two requests for crossings 256 apart (fields N and N + 256 mod 512)
+     - different rows: each request gets the stubs of its own crossings N and N+1,
+       and both results carry the same tag. Results leave in request order, which
+       tells them apart
+   * - request for the last crossing of an orbit, with ``orbit_last`` set (N = 491)
+     - crossing N+1 is read at address 0, the first crossing of the next orbit
+   * - request for address 511 without ``orbit_last``
+     - crossing N+1 is read at address 0, which in a full lap holds the next crossing
+   * - request with bit 25 clear from a host written for ``ssu``
+     - it names address N[7:0], which is the intended crossing only when bit 8 of
+       that crossing's address is 0, so a host must write that bit there

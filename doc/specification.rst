@@ -344,7 +344,7 @@ centre column between them is 1,942.6 - 2 x (60 + 702.8) = 416.5 um wide. It
 holds the scheduler and crossbar level with the bank channels and the engines
 above them.
 
-The north band above the columns (about 494 um) holds the intake over the west
+The north band above the columns (about 506 um) holds the intake over the west
 column, the packet receiver, cone table and dispatch in the middle, and the
 packer over the east column. The hit bus stages sit in 40 um strips at the west
 and east edges of the band, and the bus crosses it on Metal3 and Metal5.
@@ -497,3 +497,322 @@ behind the shared write decode, so control writes are never blocked:
 Release 1.1 made the same function as a metal-only change of release 1.0, on
 spare cells (revision B). From revision C on it is part of the RTL, and the
 layout is built with it from synthesis.
+
+Derivative ``ssu512``
+---------------------
+
+A second chip of the family has a longer trigger latency, so its requests name
+crossings up to 436 crossings old, which a map of 256 cannot hold. The
+derivative ``ssu512`` doubles the map to 512 crossings on eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist``. It is a level of its own, built and signed
+off beside ``ssu`` from the same RTL and stage scripts. The top module stays
+``ssu``, with the map depth as its parameter ``MAP_DEPTH`` (256 or 512), which the
+define ``SSU_MAP_DEPTH`` of the derivative's design description sets. Without the
+define the RTL, the model and the testbench are those of release 2.1, so the
+instance names and the flow's queries are the same in both levels and no cell or
+name of ``ssu``'s netlist changes. Each level has a settings file with its
+outline, macro master, pin positions, trunk plan and read-clock lead (zero for
+``ssu``), and the own checks that hold a level's figures take them from there.
+
+The derivative keeps everything else of ``ssu``:
+
+* the ports, their sides and order, drivers, loads and budgets;
+* the clocks, the modes, the rate switch with its hold of 16 core edges, and both
+  resets with their minimum lengths;
+* the packets and registers apart from packet bit 25, and K;
+* one region per core cycle on spread streams, and the first word within 16 core
+  edges;
+* every timing target: the uncertainties, skew 0.6 ns, insertion delay 2.7 ns
+  from the pin, ``frm_*`` latency between modes within 150 ps, clock slew 150 ps,
+  static IR drop 3% per rail and the routing layers;
+* revision D's clock structure (clock mux, NAND scan mux, register gates with
+  their output stages, a tree of buffers only), its bar of 3.615 ns at every core
+  clock pin and the spread stop of the tree stage;
+* scan, clock gates, spare cells and the ECO stage.
+
+Its limits are those of ``ssu``, with a die area of at most 3,300,000 um2 and no
+power goal, since the larger macros change the SRAM power. Power is reported on
+the workload.
+
+Map and requests
+~~~~~~~~~~~~~~~~
+
+The crossing counter counts modulo 512, and the map address of a crossing is its
+number modulo 512 (9 bits). An orbit has 3,564 = 6 x 512 + 492 crossings, so its
+last lap ends at address 491 and skips addresses 492 to 511. As in ``ssu``, a
+request marks the orbit's last crossing with ``orbit_last``, and the read of
+crossing N+1 after it goes to address 0. Otherwise N+1 is read at (N+1) mod 512.
+
+The request's crossing field grows to 9 bits. Bits 7:0 stay at packet bits 7:0,
+and bit 8 is packet bit 25, which ``ssu`` reserves and ignores. The tag of the
+output word stays 8 bits, crossing[7:0], so two requests 256 crossings apart
+carry equal tags and are told apart by request order. The SRAM wrapper, the
+crossing counter, the request decode and queue, the scheduler and the engine
+context carry the 9-bit address.
+
+Request ages
+~~~~~~~~~~~~
+
+A request names a crossing 64 to 436 crossings old at the edge that takes it,
+``ssu``'s 180 plus 256. The waits between that edge and the request's last map
+read count core cycles on the same queues and clocks as in ``ssu``, so the
+allowances are the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 34 11 11
+
+   * - wait
+     - time (ns)
+     - ``clk_bx`` edges
+     - allowed
+   * - 17 regions ahead at two words each in ``lr``, and the 7 edges from the
+       edge that takes the request to its last read
+     - (34 + 7) x 14.545 = 596.3
+     - 24
+     - 25
+   * - one rate switch from ``clk_hr`` to ``clk_lr``: 16 core edges of hold, at most
+       4 of them on the old clock, and a stop of up to three cycles of each clock
+     - 4 x 7.272 + 12 x 14.545 + 3 x (7.272 + 14.545) = 269.1
+     - 11
+     - 13
+   * - ``frm_ready`` low for 16 core cycles in ``lr``
+     - 16 x 14.545 = 232.7
+     - 10
+     - 10
+
+A time t holds at most ceil(t / 24.95) ``clk_bx`` edges. The allowances add up to
+48 crossings, so a request taken at age 436 has its last read at age 484 at
+most. We keep the bound of ``ssu``, 53 crossings over the oldest age taken, and
+hold the last read to age 489 or less.
+
+A row is written again soonest on the last lap of an orbit. The row of crossing
+N at address r (at most 491) of that lap is next written by crossing N + 492 at
+address r of the next orbit, two ``clk_bx`` edges after that crossing is sampled,
+which is at age 494 of crossing N. In a full lap the row is written again at age
+514. A read at age 489 or less therefore comes more than four ``clk_bx`` periods
+(about 100 ns) before any write of its row. That is requirement 7's written
+reason for leaving the path from port A to port B through the macro untimed in
+the derivative. In ``ssu`` the same count gives 233 against 238, from
+3,564 = 13 x 256 + 236.
+
+Memories
+~~~~~~~~
+
+Each bank is two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um,
+150,650 um2, every pin on the bottom edge). The low macro holds slots 0 and 1,
+the high one slots 2 and 3, both at address = crossing mod 512, as in ``ssu``.
+The ties, ``MEN`` held low in ``test_mode``, the wrapper and the registers in front
+of the macro inputs are those of ``ssu``, with a 9-bit address. The eight macros
+take 1,205,201 um2, against 770,133 um2 in ``ssu``.
+
+The 512x32 is slower. Its clock-to-output at the slow corner is 6.57 ns at a
+light load, against about 5.3 ns for the 256x32, which makes the read path into
+the read-data registers the critical path of the derivative.
+
+Read path
+~~~~~~~~~
+
+The read path runs from ``B_CLK`` through the macro to the read-data register, an
+``sg13g2_sdfrbpq_1`` under the ``B_DOUT`` pins, in one core cycle (7.272 ns in
+``hr``). It stays a single-cycle path, with no multicycle or false path on it. A
+capture two cycles after the read fails, because the macro reads in every cycle
+and at the fast corner the next read's data leaves the pins 2.360 to 2.465 ns
+after the next edge, long before the second. Reading every other cycle would
+halve the bank rate, which requirement 2 rules out. The margin comes from the
+clock tree instead, where each ``B_CLK`` leads its read-data registers.
+
+We time the path as sign-off does. Every cell and net delay is taken 5% late on
+the launch side and 5% early on the capture side (``set_timing_derate`` in the
+constraints), and the pessimism of the part that both clock paths share is
+removed, so the derates act only on the two branches below the last tree cell
+that ``B_CLK`` and the register share. Write a for the latency of ``B_CLK``'s own
+branch and b for that of the register's own branch, both without derate, so the
+lead is b - a. The path has zero setup slack when
+
+::
+
+    0.95 b - 1.05 a = 1.05 t_co + t_setup + 0.2 - 7.272
+
+where t_co is the macro's clock-to-output, t_setup the flop's setup time and
+0.2 ns the setup uncertainty of ``clk_hr``. The left side is the derated lead, the
+lead less 0.05 (a + b). It is also the early arrival at the register's clock pin
+less the late arrival at ``B_CLK``, plus the credit for the shared part. The wire
+under the pins adds under 1 ps.
+
+The figures come from the kit's slow Liberty (1.08 V, 125 C):
+
+* t_co from the ``cell_rise`` and ``cell_fall`` tables of the macro's ``B_CLK`` to
+  ``B_DOUT`` arc, over clock slew and load, and the data slew at the flop from its
+  ``rise_transition`` and ``fall_transition`` tables, over load;
+* t_setup from the ``rise_constraint`` and ``fall_constraint`` tables of the
+  flop's ``setup_rising`` arc on D, over data slew and clock slew.
+
+Each table is read linearly between the two nearest points of each index, and
+linearly beyond its first or last point, as the timer does. A clock slew of
+0.01 ns lies below the flop's first index of 0.0186 ns. The macro's table is read
+at the clock slew as it stands, and its output transition is scaled by 0.75 into
+the thresholds of the cells' Liberty (20 to 80%, against 30 to 70% with a slew
+derate of 0.5 in the macro's), which is what the timer hands to the flop. Each
+entry below takes the worse data edge, which is the rising one, and both clock
+pins at the given slew. The tables of this section and the bar are generated by
+tests/clock_tree/read_budget.py, which fails when the bar in
+tests/clock/read_lead.txt differs from its own.
+
+=============== ========= ========= ========= =========== ============ ========== =========
+clock slew (ns) load (fF) rise (ns) fall (ns) D slew (ns) derated (ns) setup (ns) lead (ns)
+=============== ========= ========= ========= =========== ============ ========== =========
+0.01            5         6.571     6.458     0.052       6.899        0.331      0.158
+0.01            20        6.607     6.488     0.083       6.937        0.342      0.207
+0.01            64        6.696     6.557     0.175       7.030        0.373      0.332
+0.05            5         6.582     6.469     0.052       6.911        0.323      0.162
+0.05            20        6.618     6.499     0.083       6.949        0.334      0.211
+0.05            64        6.706     6.568     0.175       7.042        0.366      0.335
+0.10            5         6.603     6.490     0.052       6.933        0.314      0.175
+0.10            20        6.639     6.520     0.083       6.971        0.324      0.223
+0.10            64        6.727     6.589     0.175       7.064        0.356      0.348
+=============== ========= ========= ========= =========== ============ ========== =========
+
+"Derated" is 1.05 t_co and "lead" the derated lead that leaves zero slack. The
+register's D pin (2.6 fF) and the short wire to it make about 5 fF, where the
+path needs 0.16 to 0.18 ns. The bar allows for a ``B_CLK`` slew of up to 0.1 ns and
+a load of up to 20 fF on each ``B_DOUT``. Since the flop's setup falls as its own
+clock slew rises, it takes the macro at 0.1 ns and 20 fF with the flop's setup at
+a clock slew of 0.01 ns:
+
+::
+
+    min lead = 1.05 x 6.639 + 0.342 + 0.2 - 7.272 = 0.241 ns
+
+Every ``B_CLK`` must lead each of its 32 read-data registers by at least 0.241 ns
+after derates, with its own slew at 0.1 ns or less and each ``B_DOUT`` loaded with
+20 fF or less.
+
+The tree builds a lead of 0.45 ns. Skew over the core domain, read clocks
+included, stays within 0.6 ns, so with the read clocks 0.45 ns ahead the
+read-data registers must lie within 0.15 ns of the latest core clock pin, at the
+late end of the tree. The derated lead then depends on a. The setup slack that
+the planned lead leaves, and what the macro inputs lose (below), are:
+
+=============== ================== ================= =============== ===============
+macro side (ns) register side (ns) derated lead (ns) read slack (ns) input loss (ns)
+=============== ================== ================= =============== ===============
+0.2             0.650              0.407             0.166           0.493
+0.5             0.950              0.377             0.136           0.522
+1.0             1.450              0.327             0.086           0.573
+1.5             1.950              0.277             0.036           0.623
+=============== ================== ================= =============== ===============
+
+The slack is gone when a reaches 1.865 ns. Release 2.1's tree shares only its
+root buffer, or the stage below it, between a read clock and its registers,
+which leaves a at 1.3 to 1.65 ns (LEIPZIG-SSU design review, row M7). In the
+derivative ``B_CLK`` therefore leaves its registers' path in the bank channel, no
+more than about 0.5 ns above its pin, and the register side carries the stages
+that make the lead. The latency trim of the tree stage aims a branch that leads
+only to read clocks at its registers' latency less the lead, and never trims the
+lead away.
+
+The bar, the planned lead and the slew and load that the bar assumes stand in
+tests/clock/read_lead.txt, which the clock-tree check reads. The check reports,
+at every macro, the derated lead over the earliest of its read-data registers in
+``hr`` at the slow corner, and fails below the bar or where the ``B_CLK`` slew or
+a ``B_DOUT`` load is over its limit. The sign-off's setup check on the read path
+at the slow corner in ``hr`` stays the final judge. In ``lr`` the path has a whole
+``clk_hr`` period more.
+
+The address and enable paths into the macro (``B_ADDR``, ``B_REN``, ``B_MEN``)
+start at the read address and enable registers in the bank channel, which hang on
+the branch of the read-data registers, and pass at most one gate. They pay the
+lead for setup and gain it for hold. Their launch comes at 1.05 b and their
+capture at 0.95 a, so setup loses 1.05 b - 0.95 a, the lead plus 0.05 (a + b)
+("input loss" above), and hold gains the derated lead. The macro's Liberty asks,
+over clock slews of 0.01 to 0.1 ns, data slews of 0.05 to 0.35 ns and both data
+edges (fast corner 1.32 V, -55 C):
+
+====== ================ =============== ===============
+pin    setup, slow (ns) hold, slow (ns) hold, fast (ns)
+====== ================ =============== ===============
+B_ADDR -0.780 to -0.289 0.393 to 0.894  0.016 to 0.380
+B_REN  -0.119 to 0.418  0.100 to 0.457  -0.096 to 0.227
+B_MEN  0.276 to 0.738   0.065 to 0.423  -0.107 to 0.220
+====== ================ =============== ===============
+
+With a up to 1.0 ns, the worst setup leaves 7.272 - 0.2 - 0.738 - 0.573 =
+5.761 ns (late) for a register and a gate. The worst hold at the fast corner
+asks 0.380 + 0.05 - 0.327 = 0.103 ns of their early delay, and at the slow corner
+0.894 + 0.05 - 0.327 = 0.617 ns, which the hold repair covers as in ``ssu``. At
+the read-data registers the fast clock-to-output of 2.360 to 2.465 ns (cells at
+1.32 V, -40 C) leaves 2.289 to 2.334 ns of hold slack before the lead, of which
+the lead with its derates takes 0.493 to 0.623 ns for a from 0.2 to 1.5 ns.
+
+Outline
+~~~~~~~
+
+The outline is sized as ``ssu``'s: 52% starting utilization, counted as standard
+cells after the scan swap plus macros over the core area, at 1.6:1, with margins
+of 10.08 um at the west and east edges and 7.56 um at the north and south. It is
+set from the derivative's first synthesis. With an estimate of 0.45 mm2 of cells
+after the scan swap (``ssu`` has about 443,000 um2 at 51.32%, run r14):
+
+======================================= ==============
+item                                    area (um2)
+======================================= ==============
+standard cells after the scan swap      450,000
+eight macros                            1,205,201
+sum                                     1,655,201
+core at 52%                             3,183,079
+======================================= ==============
+
+At 1.6:1 this gives a core of about 2,257.4 x 1,409.9 um (4,703 sites of 0.48 um,
+373 rows of 3.78 um), 52.00% at 1.601:1, and a die of about 2,277.6 x 1,425.1 um
+(3,245,717 um2) against the limit of 3,300,000 um2. At 52% and 1.6:1 the limit
+holds up to about 477,800 um2 of cells, 6% over the estimate. The first
+synthesis gives the cell area, the outline is derived again from it in the same
+way and fixed in the level's settings, and it then stands while the starting
+utilization stays inside 52 +- 1%.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is ``ssu``'s. The macros stand in two columns of four, flush with
+the south core edge, with a 60 um side channel outside each column. In a bank the
+lower macro (MX, pins up) faces the upper one (R0, pins down) across a 70 um
+channel that holds the read-data registers under the ``B_DOUT`` pins, the read
+address and enable registers, the bank write registers and the tie cells. The
+macro script snaps each macro to a row, which makes the bank channel 71.3 um and
+the gap between the backs of two banks 22.2 um, so a column is 1,043.8 um tall
+(4 x 219.77 + 2 x 71.3 + 22.2) and 685.5 um wide.
+
+With the outline above, the north band over the columns is 1,409.9 - 1,043.8 =
+366 um tall (``ssu``: 506 um), and the centre column is 2,257.4 - 2 x (60 + 685.5) =
+766 um wide (``ssu``: 416.5 um). The centre column, about 1.08 mm2 against 0.51 mm2,
+holds the scheduler and crossbar level with the bank channels and the engines
+above them. The north band holds the intake over the west column, the packet
+receiver, cone table and dispatch in the middle, the packer over the east
+column, the hit-bus stages in their strips at the west and east edges and the
+hit bus across it. It is 28% lower than in ``ssu`` and keeps 84% of the area
+(0.83 mm2). The strip above the east column shrinks from about 381,000 um2 of
+rows to about 270,000 um2, so the packer, which fills 47% there in release 2.1
+(check-floorplan, region density), will fill about two thirds. The region
+densities, the nets that cross the hit-bus band and the write data's tracks in
+the side channels, now 1,044 um long, are checked after global placement.
+
+Pins keep ``ssu``'s sides and order, spread over the new edges, and the
+integration notes give their positions. The power grid is ``ssu``'s, with the
+Metal5 stripes crossing the larger macros' supply pins, and static IR drop stays
+within 3% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+The die is about 16% larger than ``ssu``'s in each direction, and release 2.1's
+core tree already spends 2.593 ns of the 2.7 ns insertion delay (run r14), most
+of it in the output stage of the register gates and the latency trim that
+matches it. The trunk is therefore planned for the larger die in the level's
+settings before the build. The derivative meets ``ssu``'s targets on its own tree:
+insertion delay 2.7 ns from the pin, skew 0.6 ns over the core domain with the
+read clocks, ``frm_*`` latency between modes within 150 ps, clock slew 150 ps, and
+revision D's bar of 3.615 ns at every core clock pin and in both requirement 8
+simulations, with the spread stop of the tree stage. The read-clock lead of
+section Read path comes on top. Hold into the macros and in ``lr`` and ``shift``
+is repaired on the same tree.
