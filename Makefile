@@ -149,6 +149,13 @@ signoff:
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
+# IR-DROP FEED POINTS
+# Written from the routed DEF into the level's sign-off configuration.
+.PHONY: power-sources
+
+power-sources: $(BUILD)/final/ssu.def
+	python3 flow/power_sources.py $(BUILD)/final/ssu.def signoff/$(LEVEL).power.toml $(POWER_STRAPS)
+
 # RELEASE 2.1 UNCHANGED
 # The final DEF of ssu must equal release 2.1's, so that nothing made for the
 # derivative moves the block whose views were handed off.

@@ -44,7 +44,6 @@ $(BUILD)/final/ssu.gds: $(BUILD)/stamps/gds.hash
 # TREE TRIALS
 # The clock tree stage on one placement with other cells and passes, each in a
 # folder of its own, with the spread of the high phase and the skew of each.
-TREE_TRIALS := release_2_0 buffers sized balanced stage
 TRIALS_BUILD := build/trials
 
 .PHONY: tree-trials
@@ -57,6 +56,6 @@ tree-trials: $(BUILD)/placed.def
 	    > $(TRIALS_BUILD)/{}/cts.log 2>&1; echo "trial {}: exit $$?"'
 	@for trial in $(TREE_TRIALS); do \
 	  echo "== $$trial"; \
-	  grep -E 'clock duty: (built|final) all|clock latency: [0-9]+ buffers|cts: the core clock pins spread|CTS-0912' \
+	  grep -E 'clock duty: (built|final) all|clock latency: [0-9]+ buffers|cts: the core clock pins spread|CTS-0912|read clock: .*(lead|skew)' \
 	    $(TRIALS_BUILD)/$$trial/cts.log || echo "trial $$trial: no figures"; \
 	done

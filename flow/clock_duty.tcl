@@ -199,6 +199,29 @@ proc duty_below {cells pins_of_net} {
     return $below
 }
 
+# Puts in the cell of duty_balance_cells that brings the pins closest to the half
+# period, and returns it.
+proc duty_best_cell {instance pins} {
+    set output [get_pins -of_objects $instance -filter "direction == output"]
+    set best [get_property $instance ref_name]
+    set best_error ""
+    foreach candidate $::duty_balance_cells {
+        if {$candidate eq $::duty_light_cell && [duty_load $output] > $::duty_small_cell_load} continue
+        replace_cell $instance $candidate
+        set error 0.0
+        foreach pin $pins {
+            set offset [duty_offset $pin]
+            set error [expr {max($error, abs($offset))}]
+        }
+        if {$best_error eq "" || $error < $best_error - 0.0005} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    replace_cell $instance $best
+    return $best
+}
+
 proc duty_balance {} {
     set block [ord::get_db_block]
     lassign [duty_tree] sinks cells
@@ -224,24 +247,7 @@ proc duty_balance {} {
             if {$master ni $::duty_balance_cells} continue
             set pins [dict get $below $name]
             if {![llength $pins]} continue
-            set output [get_pins -of_objects $instance -filter "direction == output"]
-            set best $master
-            set best_error ""
-            foreach candidate $::duty_balance_cells {
-                if {$candidate eq $::duty_light_cell && [duty_load $output] > $::duty_small_cell_load} continue
-                replace_cell $instance $candidate
-                set error 0.0
-                foreach pin $pins {
-                    set offset [duty_offset $pin]
-                    set error [expr {max($error, abs($offset))}]
-                }
-                if {$best_error eq "" || $error < $best_error - 0.0005} {
-                    set best $candidate
-                    set best_error $error
-                }
-            }
-            replace_cell $instance $best
-            if {$best ne $master} { incr changed }
+            if {[duty_best_cell $instance $pins] ne $master} { incr changed }
         }
         estimate_parasitics -placement
     }

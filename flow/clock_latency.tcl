@@ -59,7 +59,17 @@ proc trim_latency {} {
     set target [latency_middle $gated]
     puts [format "clock latency: registers behind gates at %.3f ns (middle)" $target]
 
+    # With a read-clock lead the read clock pass times the read clocks and the
+    # read-data registers.
     set trim_kinds [expr {$::read_clock_lead > 0 ? {ungated} : {ungated macro}}]
+    set read_pins [dict create]
+    if {$::read_clock_lead > 0} {
+        foreach macro [read_macros] {
+            foreach pin [read_registers $macro] {
+                dict set read_pins [get_full_name $pin] 1
+            }
+        }
+    }
     set trimmed [dict create]
     set branches 0
     set groups 0
@@ -74,16 +84,26 @@ proc trim_latency {} {
         }
         set pins [dict get $below $name]
         set kinds [lsort -unique [lmap pin $pins { dict get $kind_of [get_full_name $pin] }]]
-        # A read clock that leads its registers is timed by the read clock pass.
-        if {$::read_clock_lead > 0 && $kinds eq "macro"} {
-            dict set trimmed $name 1
-            continue
+        if {$::read_clock_lead > 0} {
+            set read_count [llength [lsearch -all -inline [lmap pin $pins { dict exists $read_pins [get_full_name $pin] }] 1]]
+            set macro_count [llength [lsearch -all -inline [lmap pin $pins { dict get $kind_of [get_full_name $pin] }] macro]]
+            if {[llength $pins] && $read_count + $macro_count == [llength $pins]} {
+                dict set trimmed $name 1
+                continue
+            }
+            if {$read_count} continue
         }
         if {[llength $pins] && [llength [lsearch -all -inline -not -regexp $kinds {^(ungated|macro)$}]] == 0
                 && [string match clkbuf_* $name]} {
             # A branch of ungated pins only
             dict set trimmed $name 1
-            set count [latency_chain $input $target]
+            # A level with a read-clock lead measures the branch at its registers,
+            # and trims it with inverter pairs.
+            if {$::read_clock_lead > 0} {
+                set count [read_chain [list $input] $target $pins]
+            } else {
+                set count [latency_chain $input $target]
+            }
             incr added $count
             if {$count} { incr branches }
             continue
@@ -100,7 +120,11 @@ proc trim_latency {} {
         }
         if {[llength $loose] && [llength $loose] < [llength [get_pins -of_objects [get_nets -of_objects $output] \
                 -filter "direction == input"]]} {
-            set count [latency_chain $loose $target]
+            if {$::read_clock_lead > 0} {
+                set count [read_chain $loose $target]
+            } else {
+                set count [latency_chain $loose $target]
+            }
             incr added $count
             if {$count} { incr groups }
         }

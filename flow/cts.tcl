@@ -46,6 +46,14 @@ set all_scenes [lmap scene [get_scenes] { get_name $scene }]
 
 source flow/spare_clocks.tcl
 
+# READ-DATA REGISTER ROOTS
+source flow/clock_duty.tcl
+source flow/clock_latency.tcl
+source flow/read_clock.tcl
+if {$read_clock_lead > 0} {
+    read_register_roots
+}
+
 # CLOCK TREES
 # The builder traces each clock through the fixed mux cells, so the core tree starts at
 # the core scan mux output and the clk_bx tree at its own. The fanout limit of 8 binds the leaves.
@@ -64,6 +72,9 @@ clock_tree_synthesis -sink_clustering_size [expr {$max_clock_fanout - 1}] -max_s
     -buf_list $cts_cells
 report_cts -out_file $reports/cts.rpt
 set_dont_touch [get_cells $spare_flops]
+if {$read_clock_lead > 0} {
+    read_roots_free
+}
 
 # DUTY CYCLE
 # Port budgets follow the tree, so the constraints are read again before the sizing
@@ -74,29 +85,22 @@ foreach mode $modes {
     read_constraints constraints/ssu_$mode.sdc
 }
 set_mode $timing_mode
-# A trial of the tree (flow/tree_trial.tcl) may leave passes out.
-source flow/clock_duty.tcl
-source flow/clock_latency.tcl
+# The level's settings give the order of the passes, and a trial of the tree
+# (flow/tree_trial.tcl) may leave passes out.
 if {![info exists tree_passes]} {
-    set tree_passes {latency size balance}
+    set tree_passes $tree_pass_order
 }
 estimate_parasitics -placement
-if {"latency" in $tree_passes} {
-    trim_latency
-    estimate_parasitics -placement
-}
 duty_spread built
-if {"size" in $tree_passes} {
-    duty_resize
-    estimate_parasitics -placement
-}
-if {"balance" in $tree_passes} {
-    duty_balance
-    estimate_parasitics -placement
-}
-if {$read_clock_lead > 0} {
-    source flow/read_clock.tcl
-    lead_read_clocks $read_clock_lead
+foreach pass $tree_passes {
+    switch -- $pass {
+        latency { trim_latency }
+        size { duty_resize }
+        balance { duty_balance }
+        late { late_read_registers }
+        lead { lead_read_clocks $read_clock_lead }
+        default { error "cts: unknown tree pass $pass" }
+    }
     estimate_parasitics -placement
 }
 duty_spread passes

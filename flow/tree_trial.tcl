@@ -1,6 +1,7 @@
 # TREE TRIAL
 # The clock tree stage on the placed layout in SSU_BUILD with the cells and passes
-# of one trial, named by SSU_TREE_TRIAL. The stage reports the spread of the high
+# of one trial, named by SSU_TREE_TRIAL. The stage trial takes the level's own
+# passes. The stage reports the spread of the high
 # phase over the core clock pins as built, after its passes and at its end.
 set trial $::env(SSU_TREE_TRIAL)
 set buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
@@ -23,7 +24,14 @@ switch -- $trial {
     }
     stage {
         set cts_cells $buffers
-        set tree_passes {latency size balance}
+    }
+    release_2_1_passes {
+        set cts_cells $buffers
+        set tree_passes {latency size balance lead}
+    }
+    no_late {
+        set cts_cells $buffers
+        set tree_passes {size latency balance lead}
     }
     default {
         error "tree trial: unknown trial '$trial'"

@@ -1,4 +1,4 @@
-include = ["signoff/ssu512.limits.toml", "signoff/ssu.common.toml"]
+include = ["signoff/ssu512.limits.toml", "signoff/ssu512.power.toml", "signoff/ssu.common.toml"]
 design = "designs/ssu512.json"
 patience = 2
 

@@ -11,3 +11,10 @@ OWN_CHECKS := check-req8 check-req8-routed check-req8-bad check-xstate check-sca
 ANALYSIS_STEPS := ir-maps power-summary power-compare scan-figures picture-units picture-final
 CI_STEPS := function check-gates enable-duty check-antenna-strict-bad place early equiv check-floorplan check-pins \
     check-scan check-sram-inputs
+
+# CLOCK TREE TRIALS
+TREE_TRIALS := release_2_0 buffers sized balanced stage
+
+# IR-DROP FEED POINTS
+# Heights of the chip's TopMetal2 straps over the block, one pair near each end.
+POWER_STRAPS := 150.0 1050.0

@@ -12,3 +12,5 @@ set pin_file flow/pin_order.csv
 # CLOCK TREE
 # The tree builder's own trunk, and the read clocks balanced with their registers.
 set read_clock_lead 0.0
+# The latency trim first, then the duty passes, as release 2.1 built its tree.
+set tree_pass_order {latency size balance}

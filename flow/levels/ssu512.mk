@@ -9,3 +9,11 @@ OWN_CHECKS := check-req8 check-req8-routed check-req8-bad check-xstate check-sca
     check-duty-bad check-pins check-pins-bad check-handoff check-antenna-strict
 ANALYSIS_STEPS := ir-maps power-summary scan-figures picture-units picture-final
 CI_STEPS := function place early equiv check-floorplan check-pins check-scan check-sram-inputs
+
+# CLOCK TREE TRIALS
+TREE_TRIALS := buffers release_2_1_passes no_late stage
+
+# IR-DROP FEED POINTS
+# Heights of the chip's TopMetal2 straps over the block, one pair near each end,
+# as far from the top edge as in ssu.
+POWER_STRAPS := 150.0 1239.0
