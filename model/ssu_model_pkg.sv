@@ -5,7 +5,11 @@ package ssu_model_pkg;
   localparam int BANKS = 4;
   localparam int SLOTS = 4;
   localparam int LANES = 8;
+`ifdef SSU_MAP_DEPTH
+  localparam int ROWS = `SSU_MAP_DEPTH;
+`else
   localparam int ROWS = 256;
+`endif
   localparam int POSITIONS = 2048;
   localparam int CONE_ENTRIES = 32;
   localparam int CONTROL_ADDRESS = 32;
@@ -41,10 +45,20 @@ package ssu_model_pkg;
     return entry;
   endfunction
 
+  // The crossing field is bits 7:0, and bit 25 is its bit 8 with a map of 512.
+  function automatic bit [31:0] with_crossing(bit [31:0] packet, int row);
+    packet[7:0] = 8'(row);
+    if (ROWS > 256) packet[25] = row[8];
+    return packet;
+  endfunction
+
+  function automatic int request_row(bit [31:0] request);
+    return (ROWS > 256) ? int'({request[25], request[7:0]}) : int'(request[7:0]);
+  endfunction
+
   function automatic bit [31:0] make_request(int crossing, int seed, int energy, bit orbit_last);
     bit [31:0] packet;
-    packet = '0;
-    packet[7:0] = 8'(crossing);
+    packet = with_crossing('0, crossing);
     packet[18:8] = 11'(seed);
     packet[23:19] = 5'(energy);
     packet[24] = orbit_last;
@@ -192,7 +206,7 @@ package ssu_model_pkg;
     bit        rate_lr;
     bit        locked;                 // cone writes are dropped
     bit        synced;
-    bit [7:0]  counter;
+    int        counter;
     int        recent_rows [$];
 
     function new();
@@ -200,7 +214,7 @@ package ssu_model_pkg;
       foreach (map_rows[row]) map_rows[row] = '0;
       core_reset();
       synced = 1'b0;
-      counter = 8'd0;
+      counter = 0;
     endfunction
 
     function void core_reset();
@@ -214,7 +228,7 @@ package ssu_model_pkg;
     // reach the map, so their rows are forgotten.
     function void crossing_reset(int in_flight = 4);
       synced = 1'b0;
-      counter = 8'd0;
+      counter = 0;
       while (recent_rows.size() > in_flight) void'(recent_rows.pop_front());
       foreach (recent_rows[index]) map_crossing[recent_rows[index]] = -1;
       recent_rows.delete();
@@ -224,9 +238,9 @@ package ssu_model_pkg;
     function int sample_crossing(bit bc0, bit [127:0] lanes, longint crossing, bit store = 1'b1);
       if (bc0) begin
         synced = 1'b1;
-        counter = 8'd0;
+        counter = 0;
       end else if (synced) begin
-        counter = counter + 8'd1;
+        counter = (counter + 1) % ROWS;
       end else begin
         return -1;
       end
@@ -234,9 +248,9 @@ package ssu_model_pkg;
         map_rows[counter] = bin_lanes(lanes);
         map_crossing[counter] = crossing;
       end
-      recent_rows.push_back(int'(counter));
+      recent_rows.push_back(counter);
       if (recent_rows.size() > 8) void'(recent_rows.pop_front());
-      return int'(counter);
+      return counter;
     endfunction
 
     function int k();
@@ -260,12 +274,12 @@ package ssu_model_pkg;
     endfunction
 
     function int next_row(bit [31:0] request);
-      return request[24] ? 0 : (int'(request[7:0]) + 1) % ROWS;
+      return request[24] ? 0 : (request_row(request) + 1) % ROWS;
     endfunction
 
     function region_t request_result(bit [31:0] request);
       return region_result(request, cone[request[23:19]], k(),
-                           map_rows[request[7:0]], map_rows[next_row(request)]);
+                           map_rows[request_row(request)], map_rows[next_row(request)]);
     endfunction
   endclass
 

@@ -48,14 +48,18 @@ module ssu_tb;
   );
 
   // RULES OF THE INTERFACE
+  // A longer map moves the oldest age by the rows it adds, and the wait
+  // allowed inside the block stays the same.
   localparam int AGE_MIN = 64;
-  localparam int AGE_MAX = 180;
-  localparam int READ_AGE_MAX = 233;
+  localparam int AGE_MAX = 180 + ROWS - 256;
+  localparam int READ_AGE_MAX = 233 + ROWS - 256;
+  localparam int PICK_AGE_MAX = AGE_MAX - 40;  // room for a wait at pkt_ready
   localparam int HOLD_EDGES = 16;
   localparam int HOLD_OLD_EDGES_MAX = 4;
   localparam int FRAMER_LOW_MAX = 16;
   localparam int RELEASE_READY_EDGES = 12;
   localparam int ORBIT = 3564;
+  localparam int LAP_END = ORBIT % ROWS - 1;    // last row of an orbit
   localparam int LATENCY_LIMIT = 16;
 
   // BENCH TIMING
@@ -465,6 +469,10 @@ module ssu_tb;
   int     probes_exact = 0;
   int     probes_missed = 0;
   int     requests_over_bx_reset = 0;
+  int     requests_lower_rows = 0;
+  longint watched_serial = -1;       // age at acceptance kept for this crossing
+  int     watched_age = -1;
+  int     requests_upper_rows = 0;   // rows 256 and up, bit 25 set
   int     last_ready_sample_idle = 0;
   int     free_streak = 0;
   longint probe_offer_sample = 0;
@@ -543,7 +551,7 @@ module ssu_tb;
       serial = count - item.probe_age;
       if (!crossing_legal(serial, count, orbit_last)) return 0;
       item.serial = serial;
-      item.packet[7:0] = 8'(plan_row[serial]);
+      item.packet = with_crossing(item.packet, plan_row[serial]);
       item.packet[24] = orbit_last;
       probe_offer_sample = samples;
       return 1;
@@ -563,7 +571,7 @@ module ssu_tb;
         item.pick = 1'b1;
         return 0;
       end
-      item.packet[7:0] = 8'(plan_row[item.serial]);
+      item.packet = with_crossing(item.packet, plan_row[item.serial]);
       item.packet[24] = orbit_last;
       return 1;
     end
@@ -573,7 +581,7 @@ module ssu_tb;
       else serial = count - (item.age_low + attempt - 40);
       if (crossing_legal(serial, count, orbit_last)) begin
         item.serial = serial;
-        item.packet[7:0] = 8'(plan_row[serial]);
+        item.packet = with_crossing(item.packet, plan_row[serial]);
         item.packet[24] = orbit_last;
         return 1;
       end
@@ -663,7 +671,9 @@ module ssu_tb;
         entry.words_taken = 0;
         entry.checked = 1'b1;
         entry.serial = item.serial;
-        entry.row_this = int'(item.packet[7:0]);
+        entry.row_this = request_row(item.packet);
+        if (entry.row_this < 256) requests_lower_rows++;
+        else requests_upper_rows++;
         entry.row_next = model.next_row(item.packet);
         entry.low_cycles = 0;
         entry.switches = 0;
@@ -671,6 +681,7 @@ module ssu_tb;
         entry.accept_edge = edge_number;
         age = bx_count_at(edge_ps) - item.serial;
         entry.age = int'(age);
+        if (item.serial == watched_serial && item.serial >= 0) watched_age = entry.age;
         if (item.serial < 0) begin
           fail("bench: request without a crossing");
           entry.checked = 1'b0;
@@ -1051,7 +1062,7 @@ module ssu_tb;
     item.pick = 1'b0;
     item.serial = -1;
     item.age_low = AGE_MIN + 2;
-    item.age_high = 140;
+    item.age_high = PICK_AGE_MAX;
     item.gap = 0;
     item.stream = 0;
     item.probe = 1'b0;
@@ -1064,7 +1075,7 @@ module ssu_tb;
   endfunction
 
   function automatic void push_request(int seed_position, int energy, int gap = 0, int stream = 0,
-                                       int age_low = AGE_MIN + 2, int age_high = 140);
+                                       int age_low = AGE_MIN + 2, int age_high = PICK_AGE_MAX);
     item_t item;
     item = blank_item();
     item.packet = make_request(0, seed_position, energy, 1'b0);
@@ -1591,7 +1602,57 @@ module ssu_tb;
     // one stub in the window of each lock cone
     lock_base = p + 36;
     for (longint s = lock_base; s < lock_base + LOCK_CROSSINGS; s++) planted[s] = lock_lanes();
+    if (ROWS > 256) plant_wide();
   endfunction
+
+  // CROSSINGS 256 APART
+  // With a map of 512 they share the tag and differ in bit 25. The second
+  // pair starts at row 255, so that its crossing N+1 carries into bit 8 and
+  // the crossing 256 later is followed by row 0.
+  longint wide_pairs [2];
+
+  function automatic void plant_wide();
+    int index;
+    wide_pairs[1] = first_bc0 + 2 * ROWS + 255;
+    wide_pairs[0] = wide_pairs[1] - 40;
+    if (wide_pairs[0] <= lock_base + LOCK_CROSSINGS) fail("bench: crossings 256 apart overlap the lock section");
+    index = 0;
+    foreach (wide_pairs[pair]) begin
+      for (int later = 0; later < 2; later++) begin
+        for (int next = 0; next < 2; next++) begin
+          int shift;
+          shift = 10 * index;
+          planted[wide_pairs[pair] + 256 * later + next] =
+            lanes8(make_stub(640 + shift, 0), make_stub(645 + shift, 1), make_stub(950 + shift, 0),
+                   make_stub(1050 + shift, 2), make_stub(1060 + shift, 0));
+          index++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic run_directed_wide();
+    int lower_before;
+    int upper_before;
+    push_control(4, 1'b0);
+    until_idle();
+    until_crossing(wide_pairs[1] + 256 + AGE_MIN + 4);
+    lower_before = requests_lower_rows;
+    upper_before = requests_upper_rows;
+    framer_mode = FRAMER_RANDOM;
+    framer_low_percent = 20;
+    foreach (wide_pairs[pair]) begin
+      push_request_at(wide_pairs[pair], 700, E_TWO);
+      push_request_at(wide_pairs[pair] + 256, 700, E_TWO);
+      push_request_at(wide_pairs[pair] + 256, 1000, E_TWO);
+      push_request_at(wide_pairs[pair], 1000, E_TWO);
+    end
+    until_idle();
+    framer_mode = FRAMER_HIGH;
+    if (requests_lower_rows - lower_before != 4 || requests_upper_rows - upper_before != 4)
+      fail($sformatf("bench: crossings 256 apart sent %0d requests with bit 25 clear and %0d with it set",
+                     requests_lower_rows - lower_before, requests_upper_rows - upper_before));
+  endtask
 
   task automatic run_directed();
     longint p;
@@ -1717,6 +1778,7 @@ module ssu_tb;
     framer_mode = FRAMER_HIGH;
 
     run_directed_lock();
+    if (ROWS > 256) run_directed_wide();
   endtask
 
   // RANDOM TEST
@@ -1861,6 +1923,7 @@ module ssu_tb;
   // with scan_en low. The map macros are disabled in test mode, so a request
   // is checked for its tag and word count only.
   localparam int SCAN_CYCLES = 60;
+  localparam int SCAN_EDGES_MAX = 400;
 
   task automatic run_test_mode();
     longint     period_scan_ps;
@@ -1874,8 +1937,16 @@ module ssu_tb;
     int         words_seen;
     int         ready_edges;
     logic       ready;
+    logic       ready_before;
     logic       valid;
     logic [39:0] data;
+    int         scan_edge;
+    int         first_batch;
+    int         sent;
+    int         refused_edges;
+    int         stalled_regions;
+    bit         held;
+    logic [39:0] held_data;
 
     period_scan_ps = longint'(period_ns * 1000.0 * 50.0 / 7.272);
     until_idle();
@@ -1899,11 +1970,25 @@ module ssu_tb;
     packets.push_back(make_request(8'ha3, 2000, 7, 1'b1));
     packets.push_back(make_write(CONTROL_ADDRESS, {21'h0, model.rate_lr, 2'd0}));
     packets.push_back(make_request(8'h3e, 10, 31, 1'b0));
+    first_batch = packets.size();
+
+    // A stalled framer holds a result of K = 4 in every result-queue entry,
+    // and K then alternates while the queues drain, so an entry that takes a
+    // later or an idle K or tag shows in its words.
+    for (int index = 0; index < 20; index++) begin
+      packets.push_back(make_write(CONTROL_ADDRESS, {21'h0, model.rate_lr, (index < 12 || index % 2 == 1) ? 2'd3 : 2'd0}));
+      packets.push_back(make_request(8'h40 + index, random_range(0, 2047), random_range(0, 31), 1'b0));
+    end
     offered = 1'b0;
+    ready_before = 1'b0;
+    sent = 0;
     words_seen = 0;
     ready_edges = 0;
+    refused_edges = 0;
+    stalled_regions = 0;
+    held = 1'b0;
 
-    for (int scan_edge = 1; scan_edge <= SCAN_CYCLES; scan_edge++) begin
+    for (scan_edge = 1; scan_edge <= SCAN_CYCLES || (scan_edge <= SCAN_EDGES_MAX && (packets.size() > 0 || offered || words_left.size() > 0)); scan_edge++) begin
       ready = pkt_ready;
       valid = frm_valid;
       data = frm_data;
@@ -1914,23 +1999,8 @@ module ssu_tb;
       if (valid !== 1'b0 && valid !== 1'b1) fail($sformatf("test mode: frm_valid is %b", valid));
       if (ready === 1'b1) ready_edges++;
 
-      // word taken at this edge
-      if (valid === 1'b1) begin
-        if (words_left.size() == 0) begin
-          fail($sformatf("test mode: word %h with no request outstanding", data));
-        end else begin
-          if (data[39:32] !== tags[0]) fail($sformatf("test mode: word %h, expected tag %h", data, tags[0]));
-          words_seen++;
-          words_left[0]--;
-          if (words_left[0] == 0) begin
-            void'(words_left.pop_front());
-            void'(tags.pop_front());
-          end
-        end
-      end
-
-      // packet taken at this edge
-      if (offered && ready === 1'b1) begin
+      // packet taken at the edge before, which saw the last sample of pkt_ready
+      if (offered && ready_before === 1'b1) begin
         offered = 1'b0;
         case (packet_kind(packet))
           PACKET_REQUEST: begin
@@ -1944,10 +2014,40 @@ module ssu_tb;
           default: ;
         endcase
       end
+      ready_before = ready;
+
+      // packet and frm_ready for this edge
       if (!offered && packets.size() > 0 && scan_edge >= 4) begin
         packet = packets.pop_front();
         offered = 1'b1;
+        sent++;
+        if (sent == first_batch + 1) frm_ready = 1'b0;
       end
+      if (offered && ready !== 1'b1 && frm_ready !== 1'b1) refused_edges++;
+      if (refused_edges == 12 && frm_ready !== 1'b1) begin
+        stalled_regions = words_left.size();
+        frm_ready = 1'b1;
+      end
+
+      // word taken at this edge
+      if (held && (valid !== 1'b1 || data !== held_data))
+        fail($sformatf("test mode: frm_data %h frm_valid %b changed while waiting for frm_ready (was %h)", data, valid, held_data));
+      held = valid === 1'b1 && frm_ready !== 1'b1;
+      held_data = data;
+      if (valid === 1'b1 && frm_ready === 1'b1) begin
+        if (words_left.size() == 0) begin
+          fail($sformatf("test mode: word %h with no request outstanding", data));
+        end else begin
+          if (data[39:32] !== tags[0]) fail($sformatf("test mode: word %h, expected tag %h", data, tags[0]));
+          words_seen++;
+          words_left[0]--;
+          if (words_left[0] == 0) begin
+            void'(words_left.pop_front());
+            void'(tags.pop_front());
+          end
+        end
+      end
+
       pkt_valid = offered;
       pkt_data = offered ? packet : random32();
       hit_scan[scan_edge] = {random32(), random32(), random32(), random32()};
@@ -1963,7 +2063,9 @@ module ssu_tb;
     if (offered || packets.size() > 0) fail($sformatf("test mode: %0d packets not taken", packets.size() + int'(offered)));
     if (words_left.size() > 0) fail($sformatf("test mode: %0d requests not answered", words_left.size()));
     if (ready_edges == 0) fail("test mode: pkt_ready never high");
-    $display("INFO test mode: %0d clk_scan edges, %0d words, pkt_ready high at %0d edges", SCAN_CYCLES, words_seen, ready_edges);
+    if (stalled_regions < 13) fail($sformatf("test mode: the framer stall held only %0d regions", stalled_regions));
+    $display("INFO test mode: %0d clk_scan edges, %0d words, pkt_ready high at %0d edges, %0d regions held by the framer",
+             scan_edge - 1, words_seen, ready_edges, stalled_regions);
 
     // back to functional operation through both resets
     test_mode = 1'b0;
@@ -2105,7 +2207,25 @@ module ssu_tb;
     until_idle();
   endtask
 
+  // youngest crossing, into an idle block
+  task automatic young_probe();
+    item_t item;
+    int    start_exact;
+    until_idle();
+    cycles(random_range(2, 9));
+    item = blank_item();
+    item.packet = make_request(0, random_range(0, 2047), random_range(0, 31), 1'b0);
+    item.probe = 1'b1;
+    item.probe_age = AGE_MIN;
+    send_queue.push_back(item);
+    start_exact = probes_exact + probes_missed;
+    while (probes_exact + probes_missed == start_exact) next_cycle();
+    until_idle();
+  endtask
+
   task automatic run_age();
+    int young_start;
+    int young_exact;
     stub_valid_percent = 70;
     startup();
     configure_random_cones();
@@ -2122,6 +2242,15 @@ module ssu_tb;
     end
     if (probes_exact < 9) fail($sformatf("only %0d requests were taken at age %0d exactly", probes_exact, AGE_MAX));
     $display("INFO age probes at %0d: %0d exact, %0d off by the bench", AGE_MAX, probes_exact, probes_missed);
+
+    young_start = probes_exact;
+    for (int probe = 0; probe < 12; probe++) begin
+      if (probe == 6) push_control(4, 1'b1);
+      young_probe();
+    end
+    young_exact = probes_exact - young_start;
+    if (young_exact < 8) fail($sformatf("only %0d requests were taken at age %0d exactly", young_exact, AGE_MIN));
+    $display("INFO age probes at %0d: %0d exact", AGE_MIN, young_exact);
   endtask
 
   // ORBIT TEST
@@ -2130,14 +2259,15 @@ module ssu_tb;
   function automatic void plan_orbit();
     orbit_start = first_bc0;
     for (longint s = orbit_start + ORBIT; s <= plan_length; s += ORBIT) plan_bc0[s] = 1'b1;
-    // lap end inside the orbit: row 235 followed by 236
-    planted[orbit_start + 235] = lanes8(make_stub(740, 2));
-    planted[orbit_start + 236] = lanes8(make_stub(730, 0), make_stub(731, 0), make_stub(732, 0), make_stub(733, 0));
-    planted[orbit_start + 256] = lanes8(make_stub(710, 0), make_stub(711, 0), make_stub(712, 0), make_stub(713, 0));
-    planted[orbit_start + 491] = lanes8(make_stub(741, 2));
-    planted[orbit_start + 492] = lanes8(make_stub(734, 0), make_stub(735, 0), make_stub(736, 0), make_stub(737, 0));
-    // orbit end: 3,563 at row 235, then crossing 0 at row 0; 3,308 stays at row 236
-    planted[orbit_start + 3308] = lanes8(make_stub(700, 0), make_stub(701, 0), make_stub(702, 0), make_stub(703, 0));
+    // lap end inside the orbit: the orbit's last row followed by the next one
+    planted[orbit_start + LAP_END] = lanes8(make_stub(740, 2));
+    planted[orbit_start + LAP_END + 1] = lanes8(make_stub(730, 0), make_stub(731, 0), make_stub(732, 0), make_stub(733, 0));
+    planted[orbit_start + ROWS] = lanes8(make_stub(710, 0), make_stub(711, 0), make_stub(712, 0), make_stub(713, 0));
+    planted[orbit_start + ROWS + LAP_END] = lanes8(make_stub(741, 2));
+    planted[orbit_start + ROWS + LAP_END + 1] = lanes8(make_stub(734, 0), make_stub(735, 0), make_stub(736, 0), make_stub(737, 0));
+    // orbit end: 3,563 at the last row, then crossing 0 at row 0, while the
+    // row after the last still holds the crossing one map older
+    planted[orbit_start + ORBIT - ROWS] = lanes8(make_stub(700, 0), make_stub(701, 0), make_stub(702, 0), make_stub(703, 0));
     planted[orbit_start + 3562] = lanes8(make_stub(742, 2));
     planted[orbit_start + 3563] = lanes8(make_stub(740, 2), make_stub(741, 3));
     planted[orbit_start + ORBIT] = lanes8(make_stub(720, 1), make_stub(721, 1), make_stub(722, 1), make_stub(723, 1));
@@ -2160,12 +2290,13 @@ module ssu_tb;
     framer_mode = FRAMER_RANDOM;
     framer_low_percent = 5;
 
-    until_crossing(orbit_start + 236 + AGE_MIN + 30);
-    orbit_request(orbit_start + 235, 1'b0);
-    orbit_request(orbit_start + 234, 1'b0);
-    orbit_request(orbit_start + 236, 1'b0);
-    until_crossing(orbit_start + 492 + AGE_MIN + 10);
-    orbit_request(orbit_start + 491, 1'b0);
+    until_crossing(orbit_start + LAP_END + 1 + AGE_MIN + 30);
+    orbit_request(orbit_start + LAP_END, 1'b0);
+    orbit_request(orbit_start + LAP_END - 1, 1'b0);
+    orbit_request(orbit_start + LAP_END + 1, 1'b0);
+    orbit_request(orbit_start + ROWS - 1, 1'b0);
+    until_crossing(orbit_start + ROWS + LAP_END + 1 + AGE_MIN + 10);
+    orbit_request(orbit_start + ROWS + LAP_END, 1'b0);
     until_idle();
 
     // sparse traffic through the rest of the orbit
@@ -2185,6 +2316,23 @@ module ssu_tb;
     push_control(4, 1'b0);
     orbit_request(orbit_start + 3563, 1'b1);
     until_idle();
+
+    // A row of the last lap is written again by the crossing 492 later with a
+    // map of 512 (236 with 256), sooner than in a full lap, which leaves the
+    // least room for a late read. Crossing 3,563 goes in old, among queued
+    // regions and behind a stalling framer.
+    push_write(0, make_cone(0, 50, 0, 7));
+    until_crossing(orbit_start + 3563 + AGE_MAX - 15);
+    framer_mode = FRAMER_RANDOM;
+    framer_low_percent = 30;
+    for (int index = 0; index < 12; index++) push_request(random_range(0, 2047), random_range(0, 31), 0, 0, 66, 100);
+    watched_serial = orbit_start + 3563;
+    push_request_at(orbit_start + 3563, 700, 0);
+    for (int index = 0; index < 12; index++) push_request(random_range(0, 2047), random_range(0, 31), 0, 0, 66, 100);
+    until_idle();
+    framer_mode = FRAMER_HIGH;
+    $display("INFO crossing 3563 taken at age %0d on the last lap", watched_age);
+    if (watched_age < AGE_MAX - 15) fail($sformatf("bench: crossing 3563 taken at age %0d", watched_age));
   endtask
 
   // LATENCY TEST
@@ -2387,6 +2535,8 @@ module ssu_tb;
              rate_switches, core_resets, bx_resets_done, requests_over_bx_reset);
     $display("INFO %0d lock writes, %0d cone writes taken, %0d dropped under the lock, %0d regions changed by the lock",
              lock_writes, cone_writes_taken, cone_writes_dropped, lock_visible);
+    if (ROWS > 256)
+      $display("INFO %0d requests for rows 0 to 255, %0d for rows 256 to %0d", requests_lower_rows, requests_upper_rows, ROWS - 1);
     if (regions_checked == 0) fail("no region was checked");
     if (lock_run && (cone_writes_dropped == 0 || lock_visible == 0))
       fail($sformatf("bench: %0d cone writes dropped and %0d regions changed by the lock", cone_writes_dropped, lock_visible));
@@ -2412,7 +2562,7 @@ module ssu_tb;
     first_bx_ps = 1000 + random_range(0, int'(period_bx_ps) - 1) + 11;
 
     case (test_name)
-      "orbit": plan_length = ORBIT + 500;
+      "orbit": plan_length = ORBIT + 600;
       "bx_reset": plan_length = 2600;
       default: plan_length = 6000;
     endcase
