@@ -9,11 +9,12 @@ HANDOFF_THREADS ?= 4
 # The hand-off reads a finished layout as it stands and never starts a layout stage:
 # its stamps hash the layout's files but name no rule that makes them, and fail where
 # one is missing.
-HANDOFF_INPUTS_views = $(1)/final.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/checks.tcl flow/views.tcl
+HANDOFF_INPUTS_views = $(1)/final.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
+    flow/checks.tcl flow/views.tcl
 HANDOFF_INPUTS_copies = $(1)/final/ssu.v $(1)/final/ssu.gds $(1)/scan_chains.txt
 HANDOFF_INPUTS_pins = $(1)/final/ssu.def flow/pin_order.py
-HANDOFF_INPUTS_summary = $(1)/final.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/checks.tcl \
-    flow/timing_summary.tcl flow/timing_summary.py
+HANDOFF_INPUTS_summary = $(1)/final.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl \
+    flow/checks.tcl flow/timing_summary.tcl flow/timing_summary.py
 
 # HAND-OFF OF ONE BUILD FOLDER
 # $(1) is the build folder with final.odb, final/ssu.def, ssu.v, ssu.gds and

@@ -15,6 +15,9 @@ import numpy
 
 import analysis
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"))
+from level_settings import LevelError, level_name, level_settings  # noqa: E402
+
 NETS = ("VDD", "VSS")
 BIN_UM = 10.0
 IMAGE_WIDTH = 1200
@@ -120,8 +123,10 @@ def read_layout(def_path, macro_sizes):
 
 
 def macro_sizes():
-    lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
-                       "RM_IHPSG13_2P_256x32_c2_bm_bist.lef")
+    try:
+        lef = level_settings()["macro_lef"]
+    except (LevelError, KeyError) as error:
+        fail(f"no macro LEF for level {level_name()}: {error}")
     text = open(need(lef)).read()
     sizes = {}
     for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.MULTILINE | re.DOTALL):
@@ -278,7 +283,7 @@ def main():
     for net, rail in rails.items():
         worst = rail["worst"]
         percent = 100.0 * worst[2] / (1000.0 * nominal)
-        title = [f"ssu {net} static IR drop" + (f", {label}" if label else ""),
+        title = [f"{level_name()} {net} static IR drop" + (f", {label}" if label else ""),
                  f"worst {worst[2]:.2f} mV ({percent:.3f} %) at {worst[0]:.0f}, {worst[1]:.0f} um, "
                  f"{len(rail['sources'])} feed points",
                  f"layout {layout_hash[:12]}"]

@@ -7,6 +7,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests'))
+from level_settings import LevelError, level_lefs, level_name  # noqa: E402
+
 # UNITS
 # Legend order follows the data flow. The clock mux, scan muxes and reset
 # synchronizers are kept as a group of their own and drawn grey.
@@ -66,12 +69,10 @@ def_path, png_path = sys.argv[1:3]
 for variable in ('FLOW_HOME', 'PDK_ROOT'):
     if variable not in os.environ:
         fail(f'{variable} is not set')
-platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2')
-kit = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.ref')
-lef_paths = [
-    os.path.join(platform, 'lef', 'sg13g2_stdcell.lef'),
-    os.path.join(kit, 'sg13g2_sram', 'lef', 'RM_IHPSG13_2P_256x32_c2_bm_bist.lef'),
-]
+try:
+    lef_paths = level_lefs()
+except (LevelError, KeyError) as error:
+    fail(f'no LEF files for level {level_name()}: {error}')
 missing = [path for path in [def_path] + lef_paths if not os.path.isfile(path)]
 if missing:
     fail(f'missing {" ".join(missing)}')

@@ -16,6 +16,9 @@ from analysis import unit_of
 from netlist import NetlistError, connectivity, pin_directions, read_netlist
 from reach import unit_reach
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"))
+from level_settings import LevelError, level_lefs  # noqa: E402
+
 GATE_LINE = re.compile(r"workload: engine (\d+) gate closed ([\d.]+)% of (\d+) core cycles")
 
 
@@ -95,9 +98,9 @@ def main():
     # reaches through unnamed logic, shared equally.
     try:
         ports, instances = read_netlist(netlist_path)
-        directions = pin_directions()
+        directions = pin_directions(level_lefs())
         _, loads = connectivity(ports, instances, directions)
-    except NetlistError as error:
+    except (NetlistError, LevelError) as error:
         fail(str(error))
     missing = [name for name, _, power in rows if power > 0 and name not in instances]
     if missing:

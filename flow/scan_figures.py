@@ -11,6 +11,9 @@ import sys
 import analysis
 from netlist import NetlistError, connectivity, pin_directions, read_netlist
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"))
+from level_settings import LevelError, level_lefs  # noqa: E402
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan"))
 from make_flush_bench import check_chains, read_chains
 
@@ -42,8 +45,8 @@ def main():
     label = sys.argv[4] if len(sys.argv) == 5 else ""
     try:
         ports, instances = read_netlist(netlist_path)
-        drivers, _ = connectivity(ports, instances, pin_directions())
-    except NetlistError as error:
+        drivers, _ = connectivity(ports, instances, pin_directions(level_lefs()))
+    except (NetlistError, LevelError) as error:
         fail(str(error))
 
     flops = {name for name, (cell, _) in instances.items() if FLOP.match(cell)}

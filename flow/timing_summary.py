@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -141,7 +142,7 @@ def main():
     corners = {corner: read_corner(views_dir, corner) for corner in CORNERS}
     first = corners[CORNERS[0]]
     lines = [
-        "Timing summary of ssu",
+        f"Timing summary of {os.environ.get('SSU_LEVEL', 'ssu')}",
         "",
         "Computed by flow/timing_summary.tcl, not taken from the sign-off report: one timing",
         "session per corner on the final layout, with the modes hr, lr and shift from the",

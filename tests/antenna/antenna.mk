@@ -7,7 +7,7 @@
 
 check-antenna-strict:
 	KLAYOUT=klayout tests/antenna/antenna_strict.sh $(BUILD)/final/ssu.gds ssu \
-	    $(CHECKS_BUILD)/antenna_strict ssu
+	    $(CHECKS_BUILD)/antenna_strict $(LEVEL)
 
 check-antenna-strict-bad:
 	PYTHON_EXE="$(PYTHON_EXE)" tests/antenna/antenna_bad.sh $(CHECKS_BUILD)/antenna_strict_bad

@@ -149,3 +149,49 @@ proc clock_phases {rise fall period} {
     if {$high < 0} { set high [expr {$high + $period}] }
     list $high [expr {$period - $high}]
 }
+
+# CLOCK PATH
+# The cells between the clock port and a pin, port first, as pairs of input and
+# output pin. At each cell the path goes back through the one input pin that
+# carries the clock, and none or more than one is an error.
+proc clock_path {pin clock} {
+    set path {}
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            error "clock path: [get_full_name $pin] is on no net"
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            set port [get_ports -quiet -of_objects $net]
+            if {[llength $port] != 1 || [get_full_name $port] ne $clock} {
+                error "clock path: the path to [get_full_name $pin] starts at no port of $clock"
+            }
+            return $path
+        }
+        set cell [get_cells -of_objects $driver]
+        set inputs {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set names [lmap each [get_property $input clocks] { get_name $each }]
+            if {$clock in $names} { lappend inputs $input }
+        }
+        if {[llength $inputs] != 1} {
+            error "clock path: [llength $inputs] clock inputs at [get_full_name $cell]"
+        }
+        set path [linsert $path 0 [list [lindex $inputs 0] $driver]]
+        if {[llength $path] > 200} {
+            error "clock path: no port within 200 cells of [get_full_name $pin]"
+        }
+        set pin [lindex $inputs 0]
+    }
+}
+
+# The total capacitance of a net, pins and wire, the larger where rise and fall differ
+proc net_load {net} {
+    sta::with_output_to_variable text [list report_net -digits 6 [get_full_name $net]]
+    set number {[0-9.]+(?:e[-+]?[0-9]+)?}
+    if {![regexp "Total capacitance:\\s*($number)(?:-($number))?" $text -> low high]} {
+        error "net load: no total capacitance for net [get_full_name $net]"
+    }
+    expr {$high eq "" ? $low : max($low, $high)}
+}

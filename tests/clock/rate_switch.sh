@@ -3,8 +3,9 @@
 # With a SPEF the netlist is the routed one, timed at that corner (slow or fast).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
-work=${2:-$root/build/checks/rate_switch}
+level=${SSU_LEVEL:-ssu}
+netlist=${1:-$root/build/$level/synth/ssu.synth.v}
+work=${2:-$root/build/$level/checks/rate_switch}
 spef=${3:-}
 corner=${4:-slow}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -18,6 +19,8 @@ fail() {
 }
 
 [ -s "$netlist" ] || fail "missing netlist $netlist"
+macro_master=$(tclsh "$root/tests/level_settings.tcl" macro_master) || fail "no macro_master for level $level"
+grep -q "^ *$macro_master " "$netlist" || fail "$netlist has no $macro_master, the macro of level $level"
 mkdir -p "$work"
 rm -f "$work"/ssu.sdf "$work"/ssu_full.sdf "$work"/sdf.log "$work"/files.f "$work"/run_*.log \
   "$work"/probes.* "$work"/ideal_tree.txt
@@ -51,7 +54,7 @@ if [ -n "$spef" ]; then
 fi
 
 # The SRAM runs on its functional model, which has no timing to annotate.
-python3 "$root/tests/clock/drop_cells.py" "$work/ssu_full.sdf" "$work/ssu.sdf" RM_IHPSG13_2P_256x32_c2_bm_bist \
+python3 "$root/tests/clock/drop_cells.py" "$work/ssu_full.sdf" "$work/ssu.sdf" "$macro_master" \
   >>"$work/sdf.log" || fail "SDF filter failed, see $work/sdf.log"
 grep '^SDF: ' "$work/sdf.log"
 
@@ -61,7 +64,7 @@ cat >"$work/files.f" <<LIST
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/$macro_master.v
 $netlist
 $root/tests/clock/tb_rate_switch.sv
 LIST

@@ -5,8 +5,8 @@
 # root buffer is clocked through a slow cell.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
-work=${2:-$root/build/checks/rate_switch_bad}
+netlist=${1:-$root/build/${SSU_LEVEL:-ssu}/synth/ssu.synth.v}
+work=${2:-$root/build/${SSU_LEVEL:-ssu}/checks/rate_switch_bad}
 mkdir -p "$work"
 passed=0
 failed=0

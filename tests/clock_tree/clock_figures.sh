@@ -7,7 +7,7 @@ def=$1
 out=$2
 parasitics=${3:-auto}
 script_dir=$(dirname "$0")
-spef_dir=${CLOCK_FIGURES_SPEF_DIR:-${SSU_BUILD:-build/ssu}/handoff}
+spef_dir=${CLOCK_FIGURES_SPEF_DIR:-${SSU_BUILD:-build/${SSU_LEVEL:-ssu}}/handoff}
 jobs=${CLOCK_FIGURES_JOBS:-4}
 
 if [ ! -f "$def" ]; then

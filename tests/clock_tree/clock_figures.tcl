@@ -133,6 +133,70 @@ if {$step eq "measure"} {
             }
         }
     }
+
+    # READ CLOCKS
+    # In hr at the slow corner, each macro's B_CLK against the registers on its data
+    # pins. The derated lead is the early rise at a register's clock pin less the late
+    # rise at B_CLK, plus the credit that the timer gives back on the part of the
+    # tree that both share, up to the output of their last common cell.
+    if {$mode eq "hr" && $corner eq "slow"} {
+        set clock [dict get $clocks core]
+        set femtofarads [expr {[sta::unit_scale capacitance] / 1e-15}]
+        foreach macro [lsort -dictionary [lmap cell [get_cells -filter "is_memory == 1" *] { get_full_name $cell }]] {
+            set read_clock [get_pins $macro/B_CLK]
+            set clock_edges [clock_arrival $read_clock $clock]
+            if {[llength $clock_edges] != 2} {
+                puts $record "unread $macro no rising-edge arrival at B_CLK"
+                continue
+            }
+            set clock_stages [lmap stage [clock_path $read_clock $clock] { get_full_name [lindex $stage 1] }]
+            set slew [expr {max([get_property $read_clock slew_max_rise], [get_property $read_clock slew_max_fall])}]
+            set heaviest {}
+            set earliest {}
+            set registers 0
+            foreach data [get_pins $macro/B_DOUT*] {
+                set net [get_nets -of_objects $data]
+                set load [expr {[net_load $net] * $femtofarads}]
+                if {$heaviest eq "" || $load > [lindex $heaviest 1]} { set heaviest [list [get_full_name $data] $load] }
+                set data_registers [next_registers $net output]
+                if {![llength $data_registers]} {
+                    puts $record "unread $macro [get_full_name $data] drives no register"
+                }
+                foreach register $data_registers {
+                    set register_clock [get_pins -of_objects $register -filter "is_register_clock == 1"]
+                    set edges [clock_arrival $register_clock $clock]
+                    if {[llength $register_clock] != 1 || [llength $edges] != 2} {
+                        puts $record "unread $macro no rising-edge arrival at the clock pin of [get_full_name $register]"
+                        continue
+                    }
+                    incr registers
+                    set common ""
+                    set credit 0.0
+                    foreach stage [clock_path $register_clock $clock] shared $clock_stages {
+                        set output [get_full_name [lindex $stage 1]]
+                        if {$output ne $shared} break
+                        set common $output
+                    }
+                    if {$common ne ""} {
+                        lassign [clock_arrival [get_pins $common] $clock] common_early common_late
+                        set credit [expr {$common_late - $common_early}]
+                    }
+                    set lead [expr {[lindex $edges 0] - [lindex $clock_edges 1] + $credit}]
+                    if {$earliest eq "" || $lead < [lindex $earliest 0]} {
+                        set earliest [list $lead [get_full_name $register_clock] [lindex $edges 0] $common $credit]
+                    }
+                }
+            }
+            if {$earliest eq ""} {
+                puts $record "unread $macro no register on its data pins"
+                continue
+            }
+            lassign $earliest lead register_pin register_early common credit
+            puts $record [join [list read $macro [format %.6f $lead] [format %.6f [lindex $clock_edges 1]] \
+                $register_pin [format %.6f $register_early] [expr {$common eq "" ? "port" : $common}] \
+                [format %.6f $credit] $registers [format %.6f $slew] [lindex $heaviest 0] [format %.3f [lindex $heaviest 1]]]]
+        }
+    }
     puts $record "end"
     close $record
     exit 0
@@ -148,16 +212,27 @@ set problems {}
 set rows {}
 set figures {}
 
-proc judge {name value limit unit} {
-    upvar passed passed failed failed figures figures
-    lappend figures [format "FIGURE %s %.3f" $name $value]
-    if {$value <= $limit} {
+# A figure against its limit, at most (<=) or at least (>=), with the place it was
+# taken where one is given
+proc judge_figure {name value limit unit sense digits {at ""}} {
+    global passed failed figures
+    set shown [format %.${digits}f $value]
+    lappend figures "FIGURE $name $shown"
+    set met [expr {$sense eq "<=" ? $value <= $limit : $value >= $limit}]
+    set missed [dict get {<= > >= <} $sense]
+    set text [format "%s %s %s %s %.3f" $name $shown $unit [expr {$met ? $sense : $missed}] $limit]
+    if {$at ne ""} { append text " at $at" }
+    if {$met} {
         incr passed
-        lappend figures [format "PASS %s %.3f %s <= %.3f" $name $value $unit $limit]
+        lappend figures "PASS $text"
     } else {
         incr failed
-        lappend figures [format "FAIL %s %.3f %s > %.3f" $name $value $unit $limit]
+        lappend figures "FAIL $text"
     }
+}
+
+proc judge {name value limit unit} {
+    judge_figure $name $value $limit $unit <= 3
 }
 
 proc miss {text} {
@@ -168,6 +243,7 @@ proc miss {text} {
 
 set port_latency [dict create]
 set sources {}
+set read_rows {}
 foreach mode $modes {
     foreach corner $corners {
         set file $out_dir/${mode}_$corner.arrivals
@@ -192,6 +268,14 @@ foreach mode $modes {
                 tree { dict set expected [lindex $line 1] [lindex $line 3] }
                 sink { dict lappend sinks [lindex $line 1] [lrange $line 2 end] }
                 port_register { lappend ports [lindex $line 1] }
+                read {
+                    if {[llength $line] != 12 || ![string is double -strict [lindex $line 2]]} {
+                        miss "$mode $corner: unparsed read clock line '$line'"
+                    } else {
+                        lappend read_rows [lrange $line 1 end]
+                    }
+                }
+                unread { miss "$mode $corner: read clock of [lindex $line 1]: [lrange $line 2 end]" }
                 other { miss "$mode $corner [lindex $line 1]: clock reaches a non-clock pin of [lindex $line 2]" }
                 unmeasured { miss "$mode $corner [lindex $line 1]: no rising-edge arrival at [lindex $line 2]" }
                 unannotated { miss "$mode $corner [lindex $line 1]: [lindex $line 2] nets without parasitics, such as the one of [lindex $line 3]" }
@@ -270,6 +354,67 @@ foreach corner $corners {
     lappend port_rows [list $corner [llength $hr_ports] [lindex $worst 1] [lindex $worst 0]]
 }
 
+# READ CLOCKS
+# Each macro's derated lead against the bar of the read path, and the slew and load
+# that the bar assumes. A level whose settings plan no lead gets them as information.
+source [file join [file dirname [info script]] .. level_settings.tcl]
+set read_limits [dict create]
+set limits_file [file join [file dirname [info script]] .. clock read_lead.txt]
+if {[catch {open $limits_file} channel]} {
+    miss "no read-path limits: $channel"
+} else {
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2 && [string is double -strict [lindex $line 1]]} {
+            dict set read_limits {*}$line
+        } elseif {[llength $line]} {
+            miss "unparsed line '$line' in $limits_file"
+        }
+    }
+    close $channel
+}
+set read_judged [expr {[string is double -strict $read_clock_lead] && $read_clock_lead > 0}]
+set read_notes {}
+
+# The leads are shown to 0.1 ps, so that one just under the bar reads as such.
+proc read_item {name value limit unit sense at} {
+    global read_judged read_notes read_clock_lead
+    set digits [expr {$unit eq "ns" ? 4 : 3}]
+    if {$read_judged} {
+        judge_figure $name $value $limit $unit $sense $digits $at
+    } else {
+        lappend read_notes [format "INFO %s %.${digits}f %s, limit %s %.3f at %s (not judged: read_clock_lead %s)" \
+            $name $value $unit $sense $limit $at $read_clock_lead]
+    }
+}
+
+if {![llength $read_rows]} {
+    miss "hr slow: no read clock measured"
+} elseif {[llength $read_rows] != $macros_per_tree} {
+    miss "hr slow: [llength $read_rows] read clocks measured, not $macros_per_tree"
+}
+foreach name {min_lead_ns max_clock_slew_ns max_dout_load_ff} {
+    if {![dict exists $read_limits $name]} {
+        miss "no $name in $limits_file"
+        set read_rows {}
+    }
+}
+set slowest {}
+set heaviest {}
+foreach row $read_rows {
+    lassign $row macro lead clock_late register register_early common credit registers slew load_pin load
+    if {![regexp {g_bank\[(\d+)\]\.u_bank\.u_sram_(\w+)\.u_macro} $macro -> bank half]} {
+        miss "read clock of $macro: no bank macro"
+        continue
+    }
+    read_item read_lead_bank${bank}_${half}_ns $lead [dict get $read_limits min_lead_ns] ns >= $register
+    if {$slowest eq "" || $slew > [lindex $slowest 1]} { set slowest [list $macro/B_CLK $slew] }
+    if {$heaviest eq "" || $load > [lindex $heaviest 1]} { set heaviest [list $load_pin $load] }
+}
+if {$slowest ne ""} {
+    read_item read_clock_slew_ns [lindex $slowest 1] [dict get $read_limits max_clock_slew_ns] ns <= [lindex $slowest 0]
+    read_item read_dout_load_ff [lindex $heaviest 1] [dict get $read_limits max_dout_load_ff] fF <= [lindex $heaviest 0]
+}
+
 # REPORT
 set report [open $out_dir/figures.txt w]
 puts $report "Clock trees: late arrival of the rising edge at every sink (ns)"
@@ -287,12 +432,26 @@ foreach row $port_rows {
     puts $report [format "%-5s %9d %9.3f  %s" $corner $count $delta $pin]
 }
 puts $report ""
+puts $report "Read clocks in hr at the slow corner: derated lead over the earliest register on the data pins (ns)"
+puts $report [format "%-40s %7s %9s %8s %8s %9s %6s %9s  %s" macro lead "B_CLK" register credit "slew" regs "load fF" \
+    "earliest register / last common cell"]
+foreach row $read_rows {
+    lassign $row macro lead clock_late register register_early common credit registers slew load_pin load
+    puts $report [format "%-40s %7.3f %9.3f %8.3f %8.3f %9.3f %6d %9.2f  %s / %s" \
+        $macro $lead $clock_late $register_early $credit $slew $registers $load $register $common]
+}
+puts $report ""
 puts $report "Limits: skew $max_skew ns, insertion $max_insertion ns, port latency difference $max_port_delta ns"
+if {[dict size $read_limits]} {
+    puts $report "Read clocks: derated lead >= [dict get $read_limits min_lead_ns] ns, B_CLK slew <=\
+        [dict get $read_limits max_clock_slew_ns] ns, B_DOUT load <= [dict get $read_limits max_dout_load_ff] fF,\
+        [expr {$read_judged ? "judged" : "not judged"}] at read_clock_lead $read_clock_lead of level $level"
+}
 foreach source [lsort -unique $sources] { puts $report "Parasitics $source" }
-foreach line [concat $figures $problems] { puts $report $line }
+foreach line [concat $figures $read_notes $problems] { puts $report $line }
 puts $report "$passed passed, $failed failed"
 close $report
 
-foreach line [concat $figures $problems] { puts $line }
+foreach line [concat $figures $read_notes $problems] { puts $line }
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 || $passed == 0}]

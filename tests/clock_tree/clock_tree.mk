@@ -1,7 +1,7 @@
 # CLOCK TREE FIGURES
-# Skew and insertion delay of both trees with the macro clock pins, and the core
-# latency at the frm_* registers, from the layout as it stands. These targets never
-# start a layout stage.
+# Skew and insertion delay of both trees with the macro clock pins, the core latency
+# at the frm_* registers and the lead of each macro's read clock, from the layout as
+# it stands. These targets never start a layout stage.
 CLOCK_TREE_DEF ?= $(BUILD)/final/ssu.def
 CLOCK_TREE_PARASITICS ?= auto
 CLOCK_TREE_BUILD := $(BUILD)/clock_figures
@@ -41,3 +41,11 @@ check-clock-phases:
 
 check-clock-phases-bad:
 	tests/clock_tree/clock_phases_bad.sh $(CLOCK_TREE_DEF) $(CLOCK_PHASES_LAYOUT) $(CLOCK_PHASES_BUILD)/bad
+
+# READ-PATH BUDGET
+# The specification's tables of the read path and the bar, from the kit's Liberty. It
+# fails where tests/clock/read_lead.txt gives another bar.
+.PHONY: read-budget
+
+read-budget:
+	python3 tests/clock_tree/read_budget.py

@@ -12,6 +12,8 @@ import shutil
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from level_settings import LevelError, level_lefs  # noqa: E402
 from netlist import NetlistError, connectivity, pin_directions, read_netlist  # noqa: E402
 
 MODES = [("hr", "clk_hr"), ("lr", "clk_lr"), ("shift", "clk_scan")]
@@ -520,8 +522,8 @@ class Netlist:
     def __init__(self, path, library):
         try:
             ports, self.instances = read_netlist(path)
-            self.drivers, self.loads = connectivity(ports, self.instances, pin_directions())
-        except NetlistError as error:
+            self.drivers, self.loads = connectivity(ports, self.instances, pin_directions(level_lefs()))
+        except (NetlistError, LevelError) as error:
             raise DutyError(str(error))
         self.library = library
 
@@ -833,9 +835,25 @@ def copy_traces(folder, bad_folder):
             shutil.copy(path, bad_folder)
 
 
+def checked(folder, report):
+    """The check's exit status on a folder of traces, and its failures, with its report in a file."""
+    with open(report, "w") as stream:
+        saved, sys.stdout = sys.stdout, stream
+        try:
+            status = check(folder)
+        finally:
+            sys.stdout = saved
+    return status, [line.rstrip() for line in open(report) if line.startswith("FAIL ")]
+
+
 def bad_cases(folder, work):
-    """Passes when the check fails on each spoilt copy of the traces, and there only."""
+    """Passes when the check fails on each spoilt copy of the traces, and there only. The
+    failures of the traces as they stand may repeat."""
     passed = failed = 0
+    os.makedirs(work, exist_ok=True)
+    _, own = checked(folder, os.path.join(work, "own.rpt"))
+    for line in own:
+        print(f"  own: {line}")
     for spoil in (swap_cell, cut_short):
         bad_folder = os.path.join(work, spoil.__name__)
         try:
@@ -845,20 +863,15 @@ def bad_cases(folder, work):
             failed += 1
             continue
         report = os.path.join(work, f"{spoil.__name__}.rpt")
-        with open(report, "w") as stream:
-            saved, sys.stdout = sys.stdout, stream
-            try:
-                status = check(bad_folder)
-            finally:
-                sys.stdout = saved
-        failures = [line.rstrip() for line in open(report) if line.startswith("FAIL ")]
-        for line in failures:
+        status, failures = checked(bad_folder, report)
+        new = [line for line in failures if line not in own]
+        for line in new:
             print(f"  {line}")
-        if status == 1 and failures and all(line.startswith(expected) for line in failures):
+        if status == 1 and new and all(line.startswith(expected) for line in new):
             print(f"PASS {spoil.__name__}: the check fails there and nowhere else, see {report}")
             passed += 1
         else:
-            print(f"FAIL {spoil.__name__}: the check exits {status} with {len(failures)} failures, "
+            print(f"FAIL {spoil.__name__}: the check exits {status} with {len(new)} new failures, "
                   f"expected only '{expected.strip()}', see {report}")
             failed += 1
     print(f"{passed} passed, {failed} failed")

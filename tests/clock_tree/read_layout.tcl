@@ -5,7 +5,7 @@ set parasitics $::env(TIMER_PARASITICS)
 set out_dir $::env(TIMER_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+source [file join [file dirname [info script]] .. level_settings.tcl]
 set_thread_count 1
 
 # LIBRARIES AND LAYOUT

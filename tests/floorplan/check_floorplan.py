@@ -7,14 +7,14 @@ import sys
 import tomllib
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from level_settings import level_name, level_settings  # noqa: E402
+
 # TARGETS
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.02
-CORE_SITES = 4047                   # the fixed outline of the specification's floorplan section
-CORE_ROWS = 322
-MACRO_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 MACRO_COUNT = 8
 SIDE_CHANNEL = 60.0
 BANK_CHANNEL = 70.0
@@ -43,33 +43,9 @@ DBU = 1000
 
 # SETTINGS
 
-def read_settings(path):
-    values = {}
-
-    def substitute(text):
-        text = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ[m.group(1)], text)
-        return re.sub(r"\$\{?(\w+)\}?", lambda m: values[m.group(1)], text)
-
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"set (\w+) (.*)$", line.rstrip())
-            if not match:
-                continue
-            name, value = match.groups()
-            value = re.sub(r"\s*;#.*$", "", value).strip()
-            if value.startswith("[") or value.endswith("\\"):
-                continue
-            try:
-                value = substitute(value)
-            except KeyError:
-                continue
-            values[name] = value.strip("{}").strip()
-    return values
-
-
 def setting(settings, name):
     if name not in settings:
-        raise ValueError(f"{name} not set in the flow's settings")
+        raise ValueError(f"{name} not set in the settings of level {level_name()}")
     return settings[name]
 
 
@@ -82,6 +58,7 @@ class Master:
         self.width = 0
         self.height = 0
         self.pins = {}
+        self.pin_centres = {}
         self.layers = set()
 
 
@@ -100,6 +77,10 @@ def read_lef(path, masters, vias):
             use = re.search(r"USE\s+(\w+)", pin.group(2))
             master.pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
                                          use.group(1) if use else "SIGNAL")
+            rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(2))
+            if rect:
+                x1, y1, x2, y2 = (float(value) * DBU for value in rect.groups())
+                master.pin_centres[pin.group(1)] = (round((x1 + x2) / 2), round((y1 + y2) / 2))
         master.layers = set(re.findall(r"LAYER\s+(\w+)", body))
         masters[master.name] = master
     for match in re.finditer(r"^VIA[ \t]+(\S+)[^\n]*$(.*?)^END[ \t]+\1[ \t]*$", text, re.M | re.S | re.I):
@@ -340,16 +321,15 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="layout at the floorplan, after the scan swap")
     parser.add_argument("--regions-def", required=True, help="layout after global placement")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--macro-script", default="flow/macros.tcl")
-    parser.add_argument("--limits", default="signoff/ssu.limits.toml")
+    parser.add_argument("--limits", default=f"signoff/{level_name()}.limits.toml")
     parser.add_argument("--scan-spare", action="append", default=[], metavar="NAME",
                         help="spare flop that a metal-only change has put on a chain")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
+        settings = level_settings()
         masters, vias = {}, {}
         grid, sites = None, {}
         for name in ("tech_lef", "cell_lef", "macro_lef"):
@@ -376,22 +356,35 @@ def main():
     regions_design = designs["regions"]
 
     # FLOORPLAN
+    # The outline and macro master are the level's; the channels and the scan flop are
+    # the same in every level.
+    level = level_name()
+    level_file = f"flow/levels/{level}.tcl"
+    macro_master = setting(settings, "macro_master")
+
     def check_settings():
-        expected = {"core_sites": CORE_SITES, "core_rows": CORE_ROWS, "bank_channel": BANK_CHANNEL}
-        found = {name: float(setting(settings, name)) for name in expected}
-        found["side_channel"] = float(setting(settings, "side_channel"))
-        wrong = [name for name, value in expected.items() if abs(found[name] - value) > 1e-9]
-        if found["side_channel"] < SIDE_CHANNEL:
+        site_width, row_height = sites[setting(settings, "site")]
+        outline = floorplan.core()
+        columns = (outline[2] - outline[0]) / site_width
+        rows = (outline[3] - outline[1]) / row_height
+        expected = {name: int(setting(settings, name)) for name in ("core_sites", "core_rows")}
+        wrong = [name for name, value in (("core_sites", columns), ("core_rows", rows))
+                 if abs(value - expected[name]) > 1e-9]
+        bank_channel = float(setting(settings, "bank_channel"))
+        side_channel = float(setting(settings, "side_channel"))
+        scan_flop = setting(settings, "scan_flop")
+        if abs(bank_channel - BANK_CHANNEL) > 1e-9:
+            wrong.append("bank_channel")
+        if side_channel < SIDE_CHANNEL:
             wrong.append("side_channel")
-        for name, value in (("macro_master", MACRO_MASTER), ("scan_flop", SCAN_FLOP)):
-            found[name] = setting(settings, name)
-            if found[name] != value:
-                wrong.append(name)
-        measured = ", ".join(f"{name} {value}" for name, value in found.items())
+        if scan_flop != SCAN_FLOP:
+            wrong.append("scan_flop")
+        measured = (f"floorplan core {columns:g} sites by {rows:g} rows; bank_channel {bank_channel}, "
+                    f"side_channel {side_channel}, macro_master {macro_master}, scan_flop {scan_flop}")
         if wrong:
             measured += f"; off target: {', '.join(wrong)}"
-        limit = (f"core_sites {CORE_SITES}, core_rows {CORE_ROWS}, side_channel >= {SIDE_CHANNEL}, "
-                 f"bank_channel {BANK_CHANNEL}, macro_master {MACRO_MASTER}, scan_flop {SCAN_FLOP}")
+        limit = (f"core_sites {expected['core_sites']}, core_rows {expected['core_rows']}, macro_master {macro_master} "
+                 f"({level_file}); side_channel >= {SIDE_CHANNEL}, bank_channel {BANK_CHANNEL}, scan_flop {SCAN_FLOP}")
         return verdict(not wrong), measured, limit
 
     def check_outline():
@@ -466,12 +459,12 @@ def main():
         names = defaultdict(int)
         for macro in macros:
             names[macro["master"].name] += 1
-        ok = names == {MACRO_MASTER: MACRO_COUNT}
+        ok = names == {macro_master: MACRO_COUNT}
         unfixed = [m["plain"] for m in macros if m["status"] != "FIXED"]
         measured = ", ".join(f"{count} x {name}" for name, count in names.items()) or "no macro"
         if unfixed:
             measured += f"; not fixed: {listing(unfixed)}"
-        return verdict(ok and not unfixed), measured, f"{MACRO_COUNT} x {MACRO_MASTER}, fixed"
+        return verdict(ok and not unfixed), measured, f"{MACRO_COUNT} x {macro_master}, fixed"
 
     def check_columns():
         problems = []
@@ -522,6 +515,53 @@ def main():
         ok = all(BANK_CHANNEL <= c < BANK_CHANNEL + row_height for c in channels)
         return (verdict(ok), ", ".join(f"{c:.2f}" for c in channels) + " um",
                 f"{BANK_CHANNEL:.0f} um, rounded up to the row pitch (< {BANK_CHANNEL + row_height:.2f} um)")
+
+    def pin_point(component, pin):
+        px, py = component["master"].pin_centres[pin]
+        width, height = component["master"].width, component["master"].height
+        offsets = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py)}
+        if component["orient"] not in offsets:
+            raise ValueError(f"{component['plain']} is turned {component['orient']}")
+        dx, dy = offsets[component["orient"]]
+        return component["x"] + dx, component["y"] + dy
+
+    def check_read_registers():
+        channel_of = {}
+        for side, lower, upper in banks():
+            channel = (placed.box(lower)[0], placed.box(lower)[3], placed.box(lower)[2], placed.box(upper)[1])
+            channel_of[lower["name"]] = channel_of[upper["name"]] = channel
+        problems = []
+        offsets = []
+        for macro in macros:
+            pins = [pin for pin, (direction, _) in macro["master"].pins.items()
+                    if direction == "OUTPUT" and pin.startswith("B_DOUT")]
+            if not pins:
+                problems.append(f"{macro['plain']} has no B_DOUT pin")
+            for pin in pins:
+                net = placed.net_of.get((macro["name"], pin))
+                registers = [placed.components[inst] for inst, load in placed.nets.get(net, [])
+                             if inst != "PIN" and load == "D" and is_flop(placed.components[inst]["master"])]
+                if len(registers) != 1:
+                    problems.append(f"{macro['plain']}/{pin} loads {len(registers)} register D pins")
+                    continue
+                box = placed.box(registers[0])
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                x, y = pin_point(macro, pin)
+                offsets.append((abs(centre[0] - x) + abs(centre[1] - y), abs(centre[0] - x)))
+                channel = channel_of[macro["name"]]
+                if not overlap(box, channel):
+                    problems.append(f"{registers[0]['plain']} outside the bank channel of {macro['plain']}")
+                elif offsets[-1][0] > BANK_CHANNEL * DBU:
+                    problems.append(f"{registers[0]['plain']} {um(offsets[-1][0]):.1f} um from {macro['plain']}/{pin}")
+        measured = f"{len(offsets)} B_DOUT pins of {len(macros)} macros, each loading one register"
+        if offsets:
+            measured += (f"; pin to register centre up to {um(max(o[0] for o in offsets)):.2f} um "
+                         f"(mean {um(sum(o[0] for o in offsets) / len(offsets)):.2f}), "
+                         f"across up to {um(max(o[1] for o in offsets)):.2f} um")
+        if problems:
+            measured += f"; {len(problems)} problems: {listing(problems, 3)}"
+        return (verdict(offsets and not problems), measured,
+                f"every B_DOUT pin drives one register in its bank channel, centre within {BANK_CHANNEL:.0f} um of the pin")
 
     def check_halos():
         halo = float(setting(settings, "macro_halo"))
@@ -963,6 +1003,7 @@ def main():
     report.add("macro-orientation", "macro orientation by bank", check_orientation)
     report.add("side-channels", "side channels outside the columns", check_side_channels)
     report.add("bank-channels", "bank channels between each bank's macros", check_bank_channels)
+    report.add("read-data", "read-data registers under B_DOUT", check_read_registers)
     report.add("macro-halos", "row halos round the macros", check_halos)
     report.add("keep-outs", "placement blockages of the columns", check_keepouts)
     report.add("macro-grid", "macros on the manufacturing grid", check_grid)

@@ -13,7 +13,8 @@ script_dir=$(dirname "$0")
 mkdir -p "$out"
 
 # BAD LAYOUT
-# The lower macro of bank 0 turns to R0 and stub_bc0 moves to the south edge.
+# The lower macro of bank 0 turns to R0, which puts its data pins on the far side from
+# its read-data registers, and stub_bc0 moves to the south edge.
 awk -v macro='    - g_bank\\[0\\].u_bank.u_sram_low.u_macro ' '
     index($0, macro) == 1 && / FS ;$/ { sub(/ FS ;$/, " N ;"); turned++ }
     /^    - stub_bc0 / { in_pin = 1 }
@@ -36,15 +37,15 @@ failed() {
 }
 
 # VERDICT
-# The good layout's own failures may repeat; beyond them only the two edits and the
-# west edge that lost stub_bc0 may fail.
+# The good layout's own failures may repeat; beyond them only the two edits, the west
+# edge that lost stub_bc0 and the read-data registers of the turned macro may fail.
 grep -A2 -E '^ *[0-9]+ FAIL ' "$out/bad.rpt"
 grep -H '^floorplan:' "$out/good.rpt" "$out/bad.rpt"
 new=$(comm -13 <(failed "$out/good.rpt") <(failed "$out/bad.rpt") | tr '\n' ' ')
-expected='macro-orientation pins-south pins-west '
+expected='macro-orientation pins-south pins-west read-data '
 echo "good layout exit $good_status, bad layout exit $bad_status, new failures: $new"
 if [ "$bad_status" -eq 1 ] && [ "$new" = "$expected" ]; then
-    echo "check_floorplan_bad: PASS, the check fails on the turned macro and the south pin"
+    echo "check_floorplan_bad: PASS, the check fails on the turned macro, its read-data registers and the south pin"
     exit 0
 fi
 echo "check_floorplan_bad: FAIL, expected exit 1 with new failures: $expected"

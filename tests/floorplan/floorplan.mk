@@ -24,8 +24,8 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_INPUTS)
 	    $(FLOORPLAN_CHECK_BUILD)/global_place.def $(BUILD)/scan_chains.txt $(FLOORPLAN_CHECK_BUILD)/bad
 
 # PIN ORDER
-# The pins of a layout against the frozen pin order, flow/pin_order.csv: the final
-# layout where it exists, else the placed one.
+# The pins of a layout against the level's pin file, and against the sides and order
+# of ssu's frozen pin order: the final layout where it exists, else the placed one.
 PINS_DEF ?= $(firstword $(wildcard $(BUILD)/final/ssu.def) $(BUILD)/placed.def)
 
 .PHONY: check-pins check-pins-bad

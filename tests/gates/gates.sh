@@ -1,14 +1,16 @@
 #!/bin/bash
-# Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE [SOURCE_DIR]]]]
+# Usage: tests/gates/gates.sh [RTL_DIR [WORK_DIR [SHARES_FILE [SOURCE_DIR [DESIGN]]]]]
 # The engines' closed-gate shares of the workload run are written to SHARES_FILE, and those
 # of the other gates to WORK_DIR/load_gate_shares.txt, only when every run passes.
-# SOURCE_DIR holds the design.json whose bench runs and the bench files it names (default: the repository).
+# SOURCE_DIR holds the design description DESIGN (default design.json) whose bench runs,
+# and the bench files it names (default: the repository).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
-work=${2:-$root/build/checks/gates}
+work=${2:-$root/build/${SSU_LEVEL:-ssu}/checks/gates}
 shares=${3:-$work/gate_shares.txt}
 source_dir=${4:-$root}
+design=${5:-design.json}
 jobs=4
 
 fail() {
@@ -20,7 +22,7 @@ fail() {
 rm -f "$shares" "$work/load_gate_shares.txt"
 [ -s "$rtl/ssu.sv" ] || fail "missing RTL $rtl/ssu.sv"
 rtl=$(cd "$rtl" && pwd)
-[ -s "$source_dir/design.json" ] || fail "missing $source_dir/design.json"
+[ -s "$source_dir/$design" ] || fail "missing $source_dir/$design"
 source_dir=$(cd "$source_dir" && pwd)
 mkdir -p "$work"
 rm -f "$work"/files.f "$work"/ssu_gate_bind.sv "$work"/run_*.log "$work"/run_*.status
@@ -43,7 +45,7 @@ BIND
 # FILE LIST
 # The design's files taken from RTL_DIR, then the bench, the monitor and the bind
 source "$root/tests/gates/bench_files.sh"
-write_bench_files "$rtl" "$source_dir" "$work/files.f" \
+write_bench_files "$rtl" "$source_dir" "$design" "$work/files.f" \
   "$root/tests/gates/ssu_gate_monitor.sv" \
   "$work/ssu_gate_bind.sv" \
   "$root/tests/gates/ssu_gate_load_pkg.sv" \
@@ -53,9 +55,9 @@ write_bench_files "$rtl" "$source_dir" "$work/files.f" \
   "$root/tests/gates/ssu_gate_load_bind.sv"
 
 # SIMULATIONS
-# Every run of the bench, as design.json lists them
-mapfile -t runs < <(design_list "$source_dir/design.json" bench plusargs)
-[ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
+# Every run of the bench, as the design description lists them
+mapfile -t runs < <(design_list "$source_dir/$design" bench plusargs)
+[ "${#runs[@]}" -gt 0 ] || fail "no bench runs in $design"
 for index in "${!runs[@]}"; do
   (
     status=0

@@ -5,7 +5,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
-work=${2:-$root/build/checks/gates_bad}
+work=${2:-$root/build/${SSU_LEVEL:-ssu}/checks/gates_bad}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0

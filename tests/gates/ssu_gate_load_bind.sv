@@ -24,8 +24,8 @@ bind ssu_cone_table ssu_gate_rule #(.GATE ("g_entry[%0d].u_clk_gate"), .GROUPS (
 `SSU_REQUEST_RULE(pred_bend, 4, cone_entry[6:3])
 `SSU_REQUEST_RULE(bend_width, 3, cone_entry[2:0])
 `SSU_REQUEST_RULE(k_minus1, 2, req_k_minus1)
-`SSU_REQUEST_RULE(first, 8, req_crossing)
-`SSU_REQUEST_RULE(second, 8, address_next)
+`SSU_REQUEST_RULE(first, ADDRESS_BITS, req_crossing)
+`SSU_REQUEST_RULE(second, ADDRESS_BITS, address_next)
 `SSU_REQUEST_RULE(two, 1, two_banks)
 
 // RESULT QUEUE ENTRIES

@@ -2,7 +2,7 @@ set handoff_dir $::env(READBACK_HANDOFF)
 set mode $::env(READBACK_MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+source [file join [file dirname [info script]] .. level_settings.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
 # The file must stand alone: no sourced helper and none of its procedures.

@@ -45,7 +45,7 @@ groups=(
 
 # FILE LIST
 source "$root/tests/gates/bench_files.sh"
-write_bench_files "$rtl" "$root" "$work/files.f" "$root/tests/power/ssu_enable_monitor.sv" "$bind_file"
+write_bench_files "$rtl" "$root" design.json "$work/files.f" "$root/tests/power/ssu_enable_monitor.sv" "$bind_file"
 
 # WORKLOAD RUN
 # The idle window lies after the last configuration write and before the first request.

@@ -7,8 +7,9 @@ if [ $# -lt 1 ]; then
   exit 1
 fi
 netlist=$1
-chain_file=${2:-$root/build/ssu/scan_chains.txt}
-work=${3:-$root/build/scan/flush}
+level=${SSU_LEVEL:-ssu}
+chain_file=${2:-$root/build/$level/scan_chains.txt}
+work=${3:-$root/build/$level/checks/scan_flush}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 for input in "$netlist" "$chain_file"; do
@@ -17,6 +18,11 @@ for input in "$netlist" "$chain_file"; do
     exit 1
   fi
 done
+if ! macro_master=$(tclsh "$root/tests/level_settings.tcl" macro_master) \
+    || ! grep -q "^ *$macro_master " "$netlist"; then
+  echo "scan flush: FAIL, $netlist has no ${macro_master:-macro} of level $level"
+  exit 1
+fi
 mkdir -p "$work"
 rm -f "$work/tb_scan_flush.sv" "$work/sg13g2_stdcell_delayed_q.v" "$work/files.f" "$work/simulation.log"
 
@@ -38,7 +44,7 @@ cat >"$work/files.f" <<LIST
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $work/sg13g2_stdcell_delayed_q.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/$macro_master.v
 $netlist
 $work/tb_scan_flush.sv
 LIST

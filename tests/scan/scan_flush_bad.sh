@@ -8,8 +8,8 @@ if [ $# -lt 1 ]; then
   exit 1
 fi
 netlist=$1
-chain_file=${2:-$root/build/ssu/scan_chains.txt}
-work=${3:-$root/build/scan/flush_bad}
+chain_file=${2:-$root/build/${SSU_LEVEL:-ssu}/scan_chains.txt}
+work=${3:-$root/build/${SSU_LEVEL:-ssu}/checks/scan_flush_bad}
 mkdir -p "$work"
 
 python3 "$root/tests/scan/break_chain.py" "$netlist" "$chain_file" "$work/broken.v" 4 100

@@ -2,11 +2,14 @@
 """Every register that drives an address, data, mask or enable pin of a map
 macro must have its asynchronous reset tied off, so that no reset can move a
 macro input inside its hold window."""
+import os
 import re
 import sys
 from collections import defaultdict
 
-MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from level_settings import LevelError, level_name, level_settings  # noqa: E402
+
 CHECKED_PINS = ("A_ADDR", "A_DIN", "A_WEN", "A_MEN", "B_ADDR", "B_REN", "B_MEN")
 
 
@@ -53,6 +56,11 @@ def main():
     if len(sys.argv) != 2:
         print("sram inputs: FAIL, usage: check_sram_inputs.py NETLIST")
         return 1
+    try:
+        macro = level_settings()["macro_master"]
+    except (LevelError, KeyError) as error:
+        print(f"sram inputs: FAIL, no macro master for level {level_name()}: {error}")
+        return 1
     instances = read_netlist(sys.argv[1])
     drivers = {}
     for cell, name, connections in instances:
@@ -60,9 +68,9 @@ def main():
             if pin in ("Q", "X", "Y", "Q_N", "L_HI", "L_LO"):
                 for net in nets:
                     drivers[net] = (cell, name, connections)
-    macros = [i for i in instances if i[0] == MACRO]
+    macros = [i for i in instances if i[0] == macro]
     if len(macros) != 8:
-        print(f"sram inputs: FAIL, {len(macros)} macros found, expected 8")
+        print(f"sram inputs: FAIL, {len(macros)} {macro} found, expected 8")
         return 1
 
     checked = 0

@@ -2,15 +2,20 @@
 # Usage: tests/xstate/xstate.sh [NETLIST [WORK_DIR]]
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
-work=${2:-$root/build/checks/xstate}
+level=${SSU_LEVEL:-ssu}
+netlist=${1:-$root/build/$level/synth/ssu.synth.v}
+work=${2:-$root/build/$level/checks/xstate}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-if [ ! -s "$netlist" ]; then
-  echo "xstate: FAIL, missing netlist $netlist"
+fail() {
+  echo "xstate: FAIL, $1"
   echo "0 passed, 1 failed"
   exit 1
-fi
+}
+
+[ -s "$netlist" ] || fail "missing netlist $netlist"
+macro_master=$(tclsh "$root/tests/level_settings.tcl" macro_master) || fail "no macro_master for level $level"
+grep -q "^ *$macro_master " "$netlist" || fail "$netlist has no $macro_master, the macro of level $level"
 mkdir -p "$work"
 rm -f "$work/files.f" "$work/simulation.log"
 
@@ -19,7 +24,7 @@ cat >"$work/files.f" <<LIST
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/$macro_master.v
 $netlist
 $root/tests/xstate/tb_xstate.sv
 LIST
@@ -30,9 +35,7 @@ status=0
 grep -E '^(CHECK|ERROR|FIGURE)' "$work/simulation.log"
 closing=$(grep -E '^xstate: [0-9]+ passed, [0-9]+ failed$' "$work/simulation.log" || true)
 if [ "$status" -ne 0 ] || [ -z "$closing" ]; then
-  echo "xstate: FAIL, run incomplete (simulator exit $status, log $work/simulation.log)"
-  echo "0 passed, 1 failed"
-  exit 1
+  fail "run incomplete (simulator exit $status, log $work/simulation.log)"
 fi
 passed=$(echo "$closing" | sed -E 's/^xstate: ([0-9]+) passed, ([0-9]+) failed$/\1/')
 failed=$(echo "$closing" | sed -E 's/^xstate: ([0-9]+) passed, ([0-9]+) failed$/\2/')

@@ -3,8 +3,8 @@
 # Passes only if the four-state check fails on a copy of the netlist whose pkt_ready register has no reset.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/build/ssu/synth/ssu.synth.v}
-work=${2:-$root/build/checks/xstate_bad}
+netlist=${1:-$root/build/${SSU_LEVEL:-ssu}/synth/ssu.synth.v}
+work=${2:-$root/build/${SSU_LEVEL:-ssu}/checks/xstate_bad}
 mkdir -p "$work"
 
 if ! python3 "$root/tests/xstate/cut_reset.py" "$netlist" "$work/cut.v"; then
