@@ -14,7 +14,7 @@ BUILD := build/$(LEVEL)
 export SSU_BUILD := $(BUILD)
 export SSU_LEVEL := $(LEVEL)
 export SSU_MAP_DEPTH := $(MAP_DEPTH)
-LEVEL_SETTINGS := flow/levels/$(LEVEL).mk flow/levels/$(LEVEL).tcl
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))

@@ -44,7 +44,7 @@ $(BUILD)/final/ssu.gds: $(BUILD)/stamps/gds.hash
 # TREE TRIALS
 # The clock tree stage on one placement with other cells and passes, each in a
 # folder of its own, with the spread of the high phase and the skew of each.
-TRIALS_BUILD := build/trials
+TRIALS_BUILD := $(BUILD)/trials
 
 .PHONY: tree-trials
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -8,7 +9,14 @@ import klayout.db as db
 def_file, gds_file = sys.argv[1:3]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-macro_master = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The macros' masters are those that the DEF places.
+with open(def_file) as handle:
+    def_text = handle.read()
+components = def_text[def_text.index("\nCOMPONENTS"):def_text.index("END COMPONENTS")]
+macro_masters = sorted(set(re.findall(r"\b(RM_IHPSG13_\w+)\b", components)))
+if not macro_masters:
+    sys.exit(f"gds: {def_file} places no macro of the kit")
 
 # DEF WITH THE FLOW'S VIEWS
 # The LEF files are named with full paths: the technology file would look for them
@@ -21,8 +29,7 @@ config.map_file = os.path.join(platform, "sg13g2.map")
 config.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-    os.path.join(kit, "sg13g2_sram", "lef", macro_master + ".lef"),
-]
+] + [os.path.join(kit, "sg13g2_sram", "lef", master + ".lef") for master in macro_masters]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2    # cell layouts come from the kit's GDS
 config.produce_cell_outlines = False

@@ -3,7 +3,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+source [file join [file dirname [info script]] .. tests level_settings.tcl]
+read_lef $kit/sg13g2_sram/lef/$macro_master.lef
 read_def $build_dir/placed.def
 
 # LAYOUT

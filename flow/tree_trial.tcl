@@ -31,7 +31,7 @@ switch -- $trial {
     }
     no_late {
         set cts_cells $buffers
-        set tree_passes {size latency balance lead}
+        set tree_passes {size balance latency lead}
     }
     default {
         error "tree trial: unknown trial '$trial'"
