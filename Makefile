@@ -174,7 +174,7 @@ check-ssu-frozen-bad:
 # checks, early sign-off of the placed layout and equivalence of its netlist with
 # the RTL.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build; passed=0; failed=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level ci-level > build/ci_$$level.log 2>&1; status=$$?; \
 	  cat build/ci_$$level.log; \
