@@ -16,6 +16,23 @@ ssu,setup_slack_ns,0.775409
 ssu,synth_cells,20657
 ssu,timed_endpoints,31710
 ssu,wire_length_um,2.66804e+06
+ssu512,bench_first_word_cycles,12
+ssu512,bench_regions_per_kcycle,1000
+ssu512,bench_regions_per_kcycle_fixed_seeds,668
+ssu512,bench_regions_per_kcycle_sector_seeds,895
+ssu512,cell_area_um2,526486
+ssu512,core_area_um2,3.1723e+06
+ssu512,die_area_um2,3.23506e+06
+ssu512,excepted_endpoints,1904
+ssu512,exceptions,12
+ssu512,hold_slack_ns,0.07999
+ssu512,max_delays_ns,7
+ssu512,period_ns,7.272
+ssu512,power_mw,64.5845
+ssu512,setup_slack_ns,0.184105
+ssu512,synth_cells,20738
+ssu512,timed_endpoints,31925
+ssu512,wire_length_um,2.70467e+06
 ssu_idle,bench_first_word_cycles,12
 ssu_idle,bench_regions_per_kcycle,1000
 ssu_idle,bench_regions_per_kcycle_fixed_seeds,668
