@@ -523,7 +523,8 @@ address 491, packet bit 25, equal tags 256 crossings apart with results in reque
 order, throughput, latency and the defines of the design description held. Row
 M6 corrects a lesser point of the review. Rows M7 and M8 were found while the
 read-path budget and the floorplan were derived for the specification, M7 with
-the timer on release 2.1's final layout.
+the timer on release 2.1's final layout, and rows M9 to M13 while the
+derivative was built (runs r15 to r17).
 
 .. list-table::
    :header-rows: 1
@@ -551,11 +552,12 @@ the timer on release 2.1's final layout.
        specification, section Derivative ``ssu512``, Read path). Every ``B_CLK``
        must lead its read-data registers by at least 0.241 ns after derates, for
        ``B_CLK`` slews up to 0.1 ns and ``B_DOUT`` loads up to 20 fF. The tree builds
-       0.45 ns with the registers at the late end of the tree and the two branches
+       about 0.45 ns (0.42 to 0.46 ns inside the skew budget, row M12) with the
+       registers at the late end of the tree and the two branches
        split near the leaves (row M7). The clock-tree check reads the bar from
        tests/clock/read_lead.txt and fails below it.
-     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every macro
-       (planned); sign-off setup on the read path at the slow corner in ``hr``
+     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every
+       macro; sign-off setup on the read path at the slow corner in ``hr``
    * - M2
      - The latency trim of the tree stage treats ungated and macro pins alike and
        adds up to four ``sg13g2_buf_2`` to any branch whose sinks are only of those
@@ -571,7 +573,7 @@ the timer on release 2.1's final layout.
        the lead away. ``make signoff`` fails when ``ssu``'s final DEF differs from
        release 2.1's (sha256 84a5726c).
      - check-ssu-frozen in ``make signoff``, with check-ssu-frozen-bad as its bad
-       case; the derivative's lead in check-clock-tree (planned)
+       case; the derivative's lead in check-clock-tree
    * - M3
      - The plan gave the macro input figures of ``B_ADDR`` at the smallest slew
        only. At the slow corner ``B_MEN`` needs +0.32 to +0.97 ns of setup and
@@ -592,8 +594,8 @@ the timer on release 2.1's final layout.
        and together at its minimum length in mid-traffic, the workload and the
        latency) go into the runs of its own list, at most twelve, besides
        ``ssu``'s cases. ``ssu``'s twelve runs keep every check.
-     - the derivative's bench runs in the sign-off of signoff/ssu512.toml
-       (planned); ``ssu``'s twelve runs
+     - the derivative's bench runs in the sign-off of signoff/ssu512.toml;
+       ``ssu``'s twelve runs
    * - M5
      - The floorplan check holds the macro master, sites and rows of ``ssu`` in its
        own code, so it fails the derivative's correct floorplan.
@@ -601,7 +603,7 @@ the timer on release 2.1's final layout.
      - The own checks that hold a level's figures (floorplan rules, pins, scan,
        clock tree, phases, duty, hand-off read-back) take them from the level's
        settings.
-     - check-floorplan on both levels, taking the level's settings (planned)
+     - check-floorplan on both levels, taking the level's settings
    * - M6
      - The specification gave ``ssu``'s north band as about 494 um, and the review
        took that figure against the plan's 506 um. On release 2.1's layout the band
@@ -627,11 +629,11 @@ the timer on release 2.1's final layout.
        about 0.5 ns above its pin, and the registers' side carries the stages that
        make the lead. No trim chain sits between the two. The planned lead then
        leaves 0.14 to 0.17 ns over the bar (LEIPZIG-SSU specification, section
-       Derivative ``ssu512``, Read path). The trunk plan in the level's settings
-       gives the point where each read clock leaves.
-     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every macro
-       (planned); the read path measured at placement before the tree; sign-off
-       setup on the read path at the slow corner in ``hr``
+       Derivative ``ssu512``, Read path). The read clock pass finds the point where
+       each read clock leaves, on the path that its 32 registers share (row M10).
+     - check-clock-tree and check-clock-tree-bad on ``ssu512``, lead at every
+       macro; the read path measured at placement before the tree (run r15);
+       sign-off setup on the read path at the slow corner in ``hr``
    * - M8
      - The derivative's north band is 366 um high against 506 um, and the strip
        above the east column has about 270,000 um2 of rows against 381,000. The
@@ -641,3 +643,48 @@ the timer on release 2.1's final layout.
      - None in the plan. The centre column beside it has twice ``ssu``'s area, and
        the region densities are checked after global placement.
      - check-floorplan on ``ssu512``, region density after global placement
+   * - M9
+     - Release 2.1's latency trim times a branch at the input of its first cell
+       and compares that with the latency of the gated registers, so each trimmed
+       branch ends late by its own depth. On the derivative's die the ungated
+       registers came 0.2 ns after the gated ones and the latest at 2.762 ns, over
+       the insertion limit of 2.7 ns (run r15).
+     - serious
+     - In a level with a read-clock lead the trim measures each branch at its
+       registers. ``ssu``'s trim is unchanged, since its final DEF must not move.
+     - check-clock-tree on ``ssu512``, insertion delay; runs r15 and r16
+   * - M10
+     - The read-data registers of one macro lie under 32 ``B_DOUT`` pins along
+       685 um and fall on several leaves of the tree. A read clock hung on the
+       path of the earliest register still shared only the root with the others,
+       and the routed read path kept +0.006 ns (run r16).
+     - serious
+     - Each macro's read-data registers get a root buffer of their own before the
+       tree is built, and the read clock is hung on the path above it, so all 32
+       registers share the split.
+     - check-clock-tree on ``ssu512``, derated lead at every macro; sign-off setup
+       in ``hr`` at slow
+   * - M11
+     - ``sg13g2_buf_2`` at a light load widens the high phase by about 5 ps a
+       stage, so a chain of four that delays the read-data registers took them to
+       +24 ps, over the tree stage's stop of 30 ps of spread (run r16).
+     - serious
+     - The derivative's chains are pairs of ``sg13g2_inv_2``, which cancel their
+       own asymmetry, and the duty balance runs before the passes that add them.
+     - the tree stage's spread stop; check-clock-phases on ``ssu512``
+   * - M12
+     - The read clocks 0.45 ns ahead of registers that sit in the middle of the
+       tree make a skew of about 0.75 ns over the core domain (run r15).
+     - serious
+     - A pass brings the read-data registers to the latest register that is not
+       one of them, and the read clock pass keeps every read clock within a skew
+       budget of 0.52 ns of the latest register, which holds the leads to 0.42 to
+       0.46 ns.
+     - check-clock-tree on ``ssu512``, skew with the read clocks
+   * - M13
+     - The GDS merge read only the 256x32 macro's LEF, so the derivative's mirrored
+       macros landed 219.77 um low in its GDS, and the sign-off's LVS failed on
+       the cells (run r17).
+     - serious
+     - The merge reads the LEF of every kit macro that the DEF places.
+     - sign-off ``lvs`` on ``ssu512``; ``ssu``'s GDS is unchanged (sha256 9c23d15c)

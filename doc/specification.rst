@@ -688,7 +688,7 @@ Every ``B_CLK`` must lead each of its 32 read-data registers by at least 0.241 n
 after derates, with its own slew at 0.1 ns or less and each ``B_DOUT`` loaded with
 20 fF or less.
 
-The tree builds a lead of 0.45 ns. Skew over the core domain, read clocks
+The tree builds a lead of about 0.45 ns. Skew over the core domain, read clocks
 included, stays within 0.6 ns, so with the read clocks 0.45 ns ahead the
 read-data registers must lie within 0.15 ns of the latest core clock pin, at the
 late end of the tree. The derated lead then depends on a. The setup slack that
@@ -708,9 +708,9 @@ root buffer, or the stage below it, between a read clock and its registers,
 which leaves a at 1.3 to 1.65 ns (LEIPZIG-SSU design review, row M7). In the
 derivative ``B_CLK`` therefore leaves its registers' path in the bank channel, no
 more than about 0.5 ns above its pin, and the register side carries the stages
-that make the lead. The latency trim of the tree stage aims a branch that leads
-only to read clocks at its registers' latency less the lead, and never trims the
-lead away.
+that make the lead. The latency trim of the tree stage leaves the read clocks
+and the read-data registers to the read clock passes, which time each read
+clock from below, so the lead is never trimmed away (section Clock tree below).
 
 The bar, the planned lead and the slew and load that the bar assumes stand in
 tests/clock/read_lead.txt, which the clock-tree check reads. The check reports,
@@ -794,8 +794,10 @@ hit bus across it. It is 28% lower than in ``ssu`` and keeps 84% of the area
 (0.83 mm2). The strip above the east column shrinks from about 381,000 um2 of
 rows to about 270,000 um2, so the packer, which fills 47% there in release 2.1
 (check-floorplan, region density), will fill about two thirds. The region
-densities, the nets that cross the hit-bus band and the write data's tracks in
-the side channels, now 1,044 um long, are checked after global placement.
+densities and the nets that cross the hit-bus band are checked after global
+placement (check-floorplan). The write data's tracks in the side channels, now
+1,044 um long, are not checked by a script of our own, only by the router's
+overflow and the sign-off's routing check.
 
 Pins keep ``ssu``'s sides and order, spread over the new edges, and the
 integration notes give their positions. The power grid is ``ssu``'s, with the
@@ -806,13 +808,36 @@ Clock tree
 ~~~~~~~~~~
 
 The die is about 16% larger than ``ssu``'s in each direction, and release 2.1's
-core tree already spends 2.593 ns of the 2.7 ns insertion delay (run r14), most
-of it in the output stage of the register gates and the latency trim that
-matches it. The trunk is therefore planned for the larger die in the level's
-settings before the build. The derivative meets ``ssu``'s targets on its own tree:
-insertion delay 2.7 ns from the pin, skew 0.6 ns over the core domain with the
-read clocks, ``frm_*`` latency between modes within 150 ps, clock slew 150 ps, and
-revision D's bar of 3.615 ns at every core clock pin and in both requirement 8
-simulations, with the spread stop of the tree stage. The read-clock lead of
-section Read path comes on top. Hold into the macros and in ``lr`` and ``shift``
-is repaired on the same tree.
+core tree already spends 2.593 ns of the 2.7 ns insertion delay (run r14). The
+derivative meets ``ssu``'s targets on its own tree: insertion delay 2.7 ns from
+the pin, skew 0.6 ns over the core domain with the read clocks, ``frm_*``
+latency between modes within 150 ps, clock slew 150 ps, and revision D's bar of
+3.615 ns at every core clock pin and in both requirement 8 simulations, with
+the spread stop of the tree stage. Hold into the macros and in ``lr`` and
+``shift`` is repaired on the same tree.
+
+The tree stage takes its plan from the level's settings (flow/levels/ssu512.tcl):
+
+* Before the build, each macro's 32 read-data registers get a root buffer of
+  their own beside their middle, so that they share one branch.
+* After the build the passes run in this order: sizing by load, the duty
+  balance, the latency trim, the read-data registers to the late end, and the
+  read clocks. The balance moves latencies by up to 0.18 ns on this die, so it
+  comes before the passes that time branches.
+* The trim brings each branch of ungated registers to the middle of the gated
+  ones, measured at its registers (``ssu``'s trim measures at the branch's first
+  cell, which overshoots by the branch's depth on this die).
+* A chain ahead of each register root brings the middle of its registers
+  nearest the latest register that is not a read-data register.
+* The read clock pass hangs ``B_CLK`` on the registers' shared path, above that
+  chain, at the deepest net that is early enough, and a chain brings it nearest
+  the registers' earliest latency less 0.45 ns. No read clock comes earlier than
+  the latest register less 0.52 ns, which keeps 80 ps of the skew limit for the
+  chains' last step and the routed wires, and holds the leads to 0.42 to 0.46 ns.
+* Every chain of these passes is made of pairs of ``sg13g2_inv_2``, about 80 ps
+  a pair at the slow corner. A pair of equal inverters at equal loads cancels its
+  own asymmetry, where ``sg13g2_buf_2`` at a light load widens the high phase by
+  about 5 ps a stage.
+
+``ssu``'s stage is unchanged: its passes (trim, sizing, balance) and cells are
+those of release 2.1, and its read-clock lead is zero.
