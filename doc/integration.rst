@@ -13,7 +13,8 @@ release 2.0 (revision C), or run r08, the release run of release 1.0, whose
 layout release 1.1 (run r09) kept for its base layers. The outline, the pins and
 their order, the keep-outs, the supply stripes and the port budgets are the same
 in all four releases. The sections on the releases at the end say what changed
-for the chip top.
+for the chip top. The derivative ``ssu512``, the same block with a map of 512
+crossings, has the last section, with figures of its own.
 
 Outline
 -------
@@ -560,3 +561,200 @@ of release 2.0. For the chip top:
   3.6034 ns. A clock that reaches the pins with up to 15 ps of duty-cycle
   distortion keeps every core phase at 3.6 ns or more.
 
+Derivative ``ssu512``
+---------------------
+
+``ssu512`` is the block with a map of 512 crossings, for a chip whose requests
+name crossings up to 436 crossings old. Its eight macros are
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um), again in two columns
+of four along the south edge, so the die is larger. The top cell is still
+``ssu``. Its ports, their sides and order, the clocks and modes, the resets, the
+rate switch, the port budgets with their drivers and loads, and the SDC
+assumptions are those of ``ssu``, and the rules of the sections above hold for
+it. Their layout figures are ``ssu``'s. This section gives the derivative's own,
+every one of them from run r17, the development sign-off of its layout (final
+DEF sha256 fe38c200), and none from a release run. The positions of the hit-bus
+stages and the spare cells were not measured for it.
+
+Outline of ``ssu512``
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized from the derivative's first synthesis at 52% starting
+utilization and 1.6:1 (LEIPZIG-SSU specification, section Derivative
+``ssu512``), with the margins of ``ssu``.
+
+=============================== ============================ ==================
+item                            derivation                   size
+=============================== ============================ ==================
+core width                      4,700 sites of 0.48 um       2,256.00 um
+core height                     372 rows of 3.78 um          1,406.16 um
+margin, east and west           21 sites                     10.08 um each
+margin, north and south         2 rows                       7.56 um each
+die                             core plus margins            2,276.16 x 1,421.28 um
+die area                                                     3,235,061 um2
+=============================== ============================ ==================
+
+The macro columns stand at x = 70.16 um (west) and 1,520.24 um (east), flush
+with the south core edge, and reach y = 1,051.37 um. The keep-outs are those of
+``ssu``. The abstract obstructs TopMetal1 from x = 16.54 to 2,248.94 um over the
+whole height, and neither the final layout nor the abstract holds a TopMetal2
+shape.
+
+Pins of ``ssu512``
+~~~~~~~~~~~~~~~~~~
+
+The pins keep ``ssu``'s edges, layers and order (flow/pin_order.csv).
+flow/levels/pin_spread.py spreads them over the larger die into the level's pin
+file, flow/levels/ssu512_pins.csv. North pins move with the die's width. West and
+east pins keep their place beside the north band, their distance below the north
+edge scaled with the band's height. The layout places the pins from that file,
+``make LEVEL=ssu512 check-pins`` holds the layout to it, and the hand-off file
+``ssu_pins.csv`` gives every pin's edge, layer and centre as for ``ssu``.
+
+========================================== ===== ===== ======== ==========================
+pins                                       edge  count layers   position (um)
+========================================== ===== ===== ======== ==========================
+``stub_in``, ``stub_bc0``                  west  129   Metal3/5 y = 1,058.82 to 1,106.70
+``hit_in``                                 west  128   Metal3/5 y = 1,135.68 to 1,264.62
+``frm_data``                               east  40    Metal3/5 y = 1,107.96 to 1,245.30
+``hit_out``                                east  128   Metal3/5 y = 1,135.68 to 1,265.46
+``frm_valid``, ``frm_ready``               east  2     Metal3   y = 1,309.98 and 1,310.82
+``scan_in[2]`` to ``scan_in[7]``           north 6     Metal2/4 x = 24.00 to 26.40
+``scan_out``                               north 8     Metal2   x = 739.68 to 756.48
+``pkt_data``, ``pkt_valid``, ``pkt_ready`` north 34    Metal2/4 x = 824.64 to 992.64
+``rst_bx_n``                               north 1     Metal2   x = 952.32
+``test_mode``                              north 1     Metal2   x = 1,086.24
+``rst_core_n``                             north 1     Metal2   x = 1,100.64
+``clk_bx``                                 north 1     Metal4   x = 1,129.92
+``clk_hr``                                 north 1     Metal4   x = 1,135.68
+``clk_lr``                                 north 1     Metal4   x = 1,140.96
+``clk_scan``                               north 1     Metal4   x = 1,146.72
+``scan_in[0]``, ``scan_in[1]``             north 2     Metal2/4 x = 2,250.72
+``scan_en``                                north 1     Metal2   x = 2,251.68
+========================================== ===== ===== ======== ==========================
+
+That is 257 pins on the west edge, 170 on the east edge and 58 on the north
+edge, 485 in all, and none on the south edge. The clock pins sit near the middle
+of the north edge, 5.28 to 5.76 um apart, with ``clk_hr`` next to ``clk_lr``.
+
+Power of ``ssu512``
+~~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 stripes from the south edge of the die to the
+north edge, over the macros as well.
+
+======= ======= ========= ========= ====================== ==============
+net     stripes width     pitch     first stripe           last stripe
+======= ======= ========= ========= ====================== ==============
+VDD     30      2.2 um    75.6 um   x = 55.44 um           x = 2,247.84 um
+VSS     30      2.2 um    75.6 um   x = 17.64 um           x = 2,210.04 um
+======= ======= ========= ========= ====================== ==============
+
+The sign-off's IR-drop figure assumes one pair of the chip's TopMetal2 straps
+at y = 150 um and another at y = 1,239 um, which is as far below the north edge
+as 1,050 um is in ``ssu``. Their crossings with the stripes give 60 feed points
+a net, which flow/power_sources.py writes into signoff/ssu512.power.toml. As for
+``ssu``, each feed point is an ideal source. On the workload the static drop is
+0.364% on VDD (4.36 mV) and 0.317% on VSS (3.81 mV), sign-off ``ir`` of run r17,
+against the limit of 3% per rail. No other strap positions were run for
+``ssu512``. We ask the chip top for at least two pairs of straps across the
+block, and rerun the analysis at the heights it uses if they differ.
+
+On the workload the block draws 64.58 mW (mode ``hr``, typical corner,
+sign-off ``power`` of run r17), of which the macros take 31.00 mW and the clock
+network 10.73 mW. The derivative has no power goal, since the larger macros set
+their own share, and its idle window was not run.
+
+Clocks of ``ssu512``
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro's read clock leads its read-data registers inside the block, by
+about 0.45 ns as built (LEIPZIG-SSU specification, section Derivative
+``ssu512``). This is inside the core tree and changes nothing at the ports. The
+core clock reaches the port registers as follows:
+
+===== ========= ============================== ==================================
+mode  corner    mean arrival at the ``frm_*``  range at those registers (ns)
+                and ``pkt_*`` registers, from
+                the pin (ns)
+===== ========= ============================== ==================================
+hr    slow      2.288                          2.251 to 2.339
+hr    typical   1.473                          1.450 to 1.507
+hr    fast      1.007                          0.991 to 1.028
+lr    slow      2.300                          2.263 to 2.352
+lr    typical   1.482                          1.458 to 1.516
+lr    fast      1.012                          0.997 to 1.034
+===== ========= ============================== ==================================
+
+The figures are the late arrivals at the 93 registers of ``frm_*`` and
+``pkt_*`` in the hand-off timing summary of run r17. The sign-off's ``clocks``
+check, over its 104 core port registers, gives means of 2.276 ns (slow), 1.432
+ns (typical) and 0.959 ns (fast) in hr. At the registers behind ``frm_*`` and
+``pkt_ready``, ``make LEVEL=ssu512 check-clock-tree`` finds at most 15 ps (slow)
+and 6 ps (fast) between lr and hr, against the limit of 150 ps. ``clk_bx``
+arrives at its port registers at 1.305 ns (slow), 0.841 ns (typical) and 0.582
+ns (fast), and ``clk_scan`` at 2.227, 1.402 and 0.939 ns in mode ``shift``
+(sign-off ``clocks``). Against release 2.1 of ``ssu`` the core clock comes 0.129
+ns earlier and ``clk_bx`` 0.170 ns later at the slow corner, so the chip top must
+time each level with its own views.
+
+The rate switch keeps its figures within the same limits and bar:
+
+=================================================== =============== ============ ===============================
+rate switch figure                                  limit           measured     from
+=================================================== =============== ============ ===============================
+shortest core clock phase, synthesized netlist      >= 3.6 ns       3.6328 ns    ``make check-req8``, run r17
+shortest phase, routed netlist, slow and fast       >= 3.6 ns       3.6177 ns,   ``make check-req8-routed``,
+                                                                    3.6279 ns    run r17
+shortest phase at every core clock pin, hr, slow    >= 3.6 ns       3.6167 ns,   ``make check-clock-phases``,
+and fast                                                            3.6272 ns    run r17
+longest switch                                      <= 8 ``clk_lr`` 5.50 cycles  ``make check-req8``, run r17
+=================================================== =============== ============ ===============================
+
+The phases meet the bar of 3.615 ns, so a clock with up to 15 ps of duty-cycle
+distortion at the pins still leaves every core phase at 3.6 ns or more. The
+margin over the bar is 1.7 ps at the worst pin.
+
+Requests of ``ssu512``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request packet of ``ssu`` names the crossing in bits 7:0. In ``ssu512`` the
+crossing field has a ninth bit, packet bit 25, which ``ssu`` reserves and
+ignores, and the output word's tag stays bits 7:0 of the field. A request must
+name a crossing 64 to 436 crossings old at the edge that takes it, which holds
+the block's last map read for it to age 489 or less. The framer's rule on
+``frm_ready`` is unchanged. LEIPZIG-SSU interface, section Derivative
+``ssu512``, gives the format, the ages and what happens when requests meet. A
+host written for ``ssu`` must be changed to write bit 25.
+
+Scan of ``ssu512``
+~~~~~~~~~~~~~~~~~~
+
+The eight chains hold 4,614 of the 4,700 flops (98.17%). The 14 flops of the
+clock mux and the 72 spare flops are off the chains. In the final netlist of run
+r17 (``make LEVEL=ssu512 scan-figures``) the chains are:
+
+===== =============================================== ======
+chain main units                                      flops
+===== =============================================== ======
+0     intake, a hit bus stage                         331
+1     intake, a hit bus stage                         332
+2     cone table, scheduler, bank 0, engine 2         658
+3     engines 3, 0 and 1, scheduler                   659
+4     dispatch, packer, cone table, engine 0          658
+5     packer, engines 0, 1 and 3                      659
+6     engines 2 and 1, packer, engine 3               658
+7     cone table, packer, packet receiver             659
+===== =============================================== ======
+
+Hand-off views of ``ssu512``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=ssu512 handoff`` writes the views of section `Hand-off views`_
+into build/ssu512/handoff, with the same file names as ``ssu``'s, since the top
+cell is ``ssu`` in both. The chip top must therefore keep the two folders apart
+and check each against its own manifest.csv. The fast corner's timing takes the
+macro's Liberty at 1.32 V and -55 C, the kit's only fast view of it, with the
+cells at -40 C. The SPEF and Liberty views are estimates, as for ``ssu``. The
+folder of run r17 is not for use, because its GDS was written before the GDS
+merge placed the mirrored macros right.

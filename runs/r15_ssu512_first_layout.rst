@@ -31,7 +31,7 @@ core (um)                        about 2,256 x 1,410 2,256.00 x 1,406.16
 aspect ratio                     1.6                 1.604
 starting utilization             52%                 52.00%
 die (um)                         about 2,276 x 1,425 2,276.16 x 1,421.28
-die area (um2), limit 3,300,000  about 3,240,000     3,235,024
+die area (um2), limit 3,300,000  about 3,240,000     3,235,061
 ================================ =================== ====================
 
 The outline is fixed in flow/levels/ssu512.tcl (4,700 sites by 372 rows), and

@@ -24,6 +24,9 @@ r11 clock gates and their tree      e3d4f65 0        0        +0.071    0       
 r12 release 2.0, clean checkout     8af96be 0        0        +0.071    0        0     510,955    `r12 <r12_release_2_0.rst>`_
 r13 revision D layouts, tree trials 1ba2718 0        0        +0.068    0        0     521,836    `r13 <r13_revision_d.rst>`_
 r14 release 2.1, clean checkout     388b3c6 0        0        +0.068    0        0     521,836    `r14 <r14_release_2_1.rst>`_
+r15 ssu512, synthesis, placement    d5c4326 -0.161   -40.14   -         -        -     486,357    `r15 <r15_ssu512_first_layout.rst>`_
+r16 ssu512, clock tree stage        d9235be 0        0        -         -        -     525,461    `r16 <r16_ssu512_read_clocks.rst>`_
+r17 ssu512, routed, sign-off (FAIL) d9235be 0        0        +0.080    2        0     526,486    `r17 <r17_ssu512_signoff.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
@@ -39,9 +42,20 @@ work; its row gives the last, the layout of commit e3d4f65, which r12 rebuilt.
 r13 likewise gives the layout of commit 1ba2718, signed off on the development
 machine, which r14 rebuilt.
 
+Runs r15 to r17 are of the derivative ``ssu512``. Its area column is the
+standard-cell area with its macros' 1,205,201 um2 apart. In r15 the figures are
+those of the placement with ideal clocks, before any clock tree, and the area
+is after the repair at placement. In r16 WNS and TNS are the tree stage's own
+after its repair, with placement wires, on the placement of r15, and the area
+is that of the stage's output. r17 is the routed layout of r16's stage, signed
+off on the development machine. Its WNS is +0.184 ns and its overflow that of
+the global route. Every check of its sign-off passed but the record, which found
+no row of ``ssu512`` in runs/signoff.csv.
+
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
 the root buffer trial of r07 (`root_buffer_trial.rst <root_buffer_trial.rst>`_).
 The hand-off read-back (`handoff_readback.rst <handoff_readback.rst>`_) is that
 of r09 and covers the hand-off folders of both configurations of release 1.1;
-release 2.0's read-back is in r12 and release 2.1's in r14.
+release 2.0's read-back is in r12, release 2.1's in r14 and the development
+read-back of ``ssu512`` in r17.
