@@ -27,6 +27,7 @@ r14 release 2.1, clean checkout     388b3c6 0        0        +0.068    0       
 r15 ssu512, synthesis, placement    d5c4326 -0.161   -40.14   -         -        -     486,357    `r15 <r15_ssu512_first_layout.rst>`_
 r16 ssu512, clock tree stage        d9235be 0        0        -         -        -     525,461    `r16 <r16_ssu512_read_clocks.rst>`_
 r17 ssu512, routed, sign-off (FAIL) d9235be 0        0        +0.080    2        0     526,486    `r17 <r17_ssu512_signoff.rst>`_
+r18 release 3.0, clean checkout     abd9883 0        0        +0.080    2        0     526,486    `r18 <r18_release_3_0.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
@@ -50,7 +51,9 @@ after its repair, with placement wires, on the placement of r15, and the area
 is that of the stage's output. r17 is the routed layout of r16's stage, signed
 off on the development machine. Its WNS is +0.184 ns and its overflow that of
 the global route. Every check of its sign-off passed but the record, which found
-no row of ``ssu512`` in runs/signoff.csv.
+no row of ``ssu512`` in runs/signoff.csv. r18 is the release run of both
+levels; its row gives ``ssu512``'s figures, which repeat r17's, and ``ssu``'s
+repeat r14's.
 
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
