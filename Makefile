@@ -1,10 +1,10 @@
 include tools/tools.mk
 
 # LEVELS
-# ssu is release 2.1's block and ssu512 the derivative with the map of 512
-# crossings. Both build from the same RTL and stage scripts, each into its own
-# folder, with the settings of flow/levels/.
-LEVELS := ssu ssu512
+# ssu is release 2.1's block, ssu512 the derivative with the map of 512 crossings
+# and ssu_wide release 2.1's block in a die 1,000 um tall. All build from the same
+# RTL and stage scripts, each into its own folder, with the settings of flow/levels/.
+LEVELS := ssu ssu512 ssu_wide
 LEVEL ?= ssu
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
@@ -139,13 +139,25 @@ signoff-level: gds handoff equiv
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Both levels, then the check that the block of release 2.1 came out unchanged.
-signoff:
+# Every level, then the checks that the released layouts of ssu and ssu512 came out
+# unchanged. The levels run one after the other, or side by side under make -j,
+# each into a log of its own that is printed when it ends.
+SIGNOFF_LEVELS := $(addprefix signoff-of-,$(LEVELS))
+.PHONY: $(SIGNOFF_LEVELS)
+
+$(SIGNOFF_LEVELS): signoff-of-%:
+	@mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level > build/signoff/level_$*.log 2>&1; status=$$?; \
+	cat build/signoff/level_$*.log; \
+	echo $$status > build/signoff/level_$*.status
+
+signoff: $(SIGNOFF_LEVELS)
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed=$$((failed + 1)); \
+	  test "$$(cat build/signoff/level_$$level.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "signoff: level $$level FAILED"; }; \
 	done; \
 	$(MAKE) --no-print-directory check-ssu-frozen || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-ssu512-frozen || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
@@ -156,18 +168,38 @@ signoff:
 power-sources: $(BUILD)/final/ssu.def
 	python3 flow/power_sources.py $(BUILD)/final/ssu.def signoff/$(LEVEL).power.toml $(POWER_STRAPS)
 
-# RELEASE 2.1 UNCHANGED
-# The final DEF of ssu must equal release 2.1's, so that nothing made for the
-# derivative moves the block whose views were handed off.
+# RELEASED LAYOUTS UNCHANGED
+# The final DEF of ssu must equal release 2.1's and that of ssu512 release 3.0's,
+# so that nothing made for a later level moves a block whose views were handed off.
 FROZEN_DEF := tests/frozen/ssu_release_2_1.sha256
+FROZEN_DEF_512 := tests/frozen/ssu512_release_3_0.sha256
 
-.PHONY: check-ssu-frozen check-ssu-frozen-bad
+.PHONY: check-ssu-frozen check-ssu-frozen-bad check-ssu512-frozen check-ssu512-frozen-bad
 
 check-ssu-frozen:
 	tests/frozen/check_frozen.sh $(FROZEN_DEF) build/ssu/final/ssu.def
 
 check-ssu-frozen-bad:
 	tests/frozen/check_frozen_bad.sh $(FROZEN_DEF) build/ssu/final/ssu.def build/ssu/checks/frozen_bad
+
+check-ssu512-frozen:
+	tests/frozen/check_frozen.sh $(FROZEN_DEF_512) build/ssu512/final/ssu.def
+
+check-ssu512-frozen-bad:
+	tests/frozen/check_frozen_bad.sh $(FROZEN_DEF_512) build/ssu512/final/ssu.def build/ssu512/checks/frozen_bad
+
+# SAME NETLIST AS ssu
+# A level built from ssu's RTL without a define must synthesize to ssu's netlist of
+# release 2.1, byte for byte.
+FROZEN_NETLIST := tests/frozen/ssu_netlist_release_2_1.sha256
+
+.PHONY: check-netlist-same check-netlist-same-bad
+
+check-netlist-same: $(BUILD)/synth/ssu.synth.v
+	tests/frozen/check_frozen.sh $(FROZEN_NETLIST) $(BUILD)/synth/ssu.synth.v
+
+check-netlist-same-bad: $(BUILD)/synth/ssu.synth.v
+	tests/frozen/check_frozen_bad.sh $(FROZEN_NETLIST) $(BUILD)/synth/ssu.synth.v $(BUILD)/checks/netlist_bad
 
 # CONTINUOUS INTEGRATION
 # For each level: the function checks, the flow through placement with its own

@@ -130,6 +130,20 @@ proc duty_resize {} {
 # SPREAD
 # The offset of the high phase at every core clock pin, by kind, and the spread over
 # all of them.
+# Count, lowest and highest value with their pins, by kind of sink and over all.
+proc sink_extremes {figures kind pin value} {
+    foreach group [list $kind all] {
+        if {![dict exists $figures $group]} {
+            dict set figures $group [list 0 $value {} $value {}]
+        }
+        lassign [dict get $figures $group] count low low_pin high high_pin
+        if {$value <= $low} { set low $value; set low_pin [get_full_name $pin] }
+        if {$value >= $high} { set high $value; set high_pin [get_full_name $pin] }
+        dict set figures $group [list [incr count] $low $low_pin $high $high_pin]
+    }
+    return $figures
+}
+
 proc duty_spread {label} {
     lassign [duty_tree] sinks cells
     set figures [dict create]
@@ -143,15 +157,7 @@ proc duty_spread {label} {
             }
             continue
         }
-        foreach group [list $kind all] {
-            if {![dict exists $figures $group]} {
-                dict set figures $group [list 0 $offset {} $offset {}]
-            }
-            lassign [dict get $figures $group] count low low_pin high high_pin
-            if {$offset <= $low} { set low $offset; set low_pin [get_full_name $pin] }
-            if {$offset >= $high} { set high $offset; set high_pin [get_full_name $pin] }
-            dict set figures $group [list [incr count] $low $low_pin $high $high_pin]
-        }
+        set figures [sink_extremes $figures $kind $pin $offset]
     }
     foreach group {ungated gated gate macro all} {
         if {![dict exists $figures $group]} continue

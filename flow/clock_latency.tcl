@@ -44,6 +44,22 @@ proc latency_chain {load_pins target} {
     return $count
 }
 
+# The earliest and latest rise of the core clock at each kind of sink.
+proc latency_report {label} {
+    lassign [duty_tree] sinks cells
+    set figures [dict create]
+    foreach sink $sinks {
+        lassign $sink kind pin
+        set figures [sink_extremes $figures $kind $pin [latency_rise $pin]]
+    }
+    foreach group {ungated gated gate macro all} {
+        if {![dict exists $figures $group]} continue
+        lassign [dict get $figures $group] count low low_pin high high_pin
+        puts [format "clock latency: %s %-7s %5d pins, earliest %.3f ns (%s), latest %.3f ns (%s)" \
+            $label $group $count $low $low_pin $high $high_pin]
+    }
+}
+
 proc trim_latency {} {
     lassign [duty_tree] sinks cells
     set kind_of [dict create]
@@ -97,9 +113,9 @@ proc trim_latency {} {
                 && [string match clkbuf_* $name]} {
             # A branch of ungated pins only
             dict set trimmed $name 1
-            # A level with a read-clock lead measures the branch at its registers,
-            # and trims it with inverter pairs.
-            if {$::read_clock_lead > 0} {
+            # A level whose trim measures at the registers trims the branch with
+            # inverter pairs until its registers' middle reaches the target.
+            if {$::latency_trim_at eq "registers"} {
                 set count [read_chain [list $input] $target $pins]
             } else {
                 set count [latency_chain $input $target]
@@ -120,7 +136,7 @@ proc trim_latency {} {
         }
         if {[llength $loose] && [llength $loose] < [llength [get_pins -of_objects [get_nets -of_objects $output] \
                 -filter "direction == input"]]} {
-            if {$::read_clock_lead > 0} {
+            if {$::latency_trim_at eq "registers"} {
                 set count [read_chain $loose $target]
             } else {
                 set count [latency_chain $loose $target]

@@ -46,6 +46,11 @@ set all_scenes [lmap scene [get_scenes] { get_name $scene }]
 
 source flow/spare_clocks.tcl
 
+# A tree trial may measure the latency trim elsewhere than its level does.
+if {[info exists trial_trim_at]} {
+    set latency_trim_at $trial_trim_at
+}
+
 # READ-DATA REGISTER ROOTS
 source flow/clock_duty.tcl
 source flow/clock_latency.tcl
@@ -92,6 +97,9 @@ if {![info exists tree_passes]} {
 }
 estimate_parasitics -placement
 duty_spread built
+if {$latency_trim_at eq "registers"} {
+    latency_report built
+}
 foreach pass $tree_passes {
     switch -- $pass {
         latency { trim_latency }
@@ -104,6 +112,9 @@ foreach pass $tree_passes {
     estimate_parasitics -placement
 }
 duty_spread passes
+if {$latency_trim_at eq "registers"} {
+    latency_report passes
+}
 
 # SETUP REPAIR
 estimate_parasitics -placement

@@ -147,6 +147,25 @@ set intake_region [place_in_region intake $intake_box $intake_members]
 puts [format "place: intake fence holds %d cells, %.0f um2" \
     [llength $intake_members] [expr {$intake_area / double($dbu * $dbu)}]]
 
+# PACKER CONTROL
+# A level with a packer fence holds the packer's pointers, fill counters, output
+# word and output registers at the east end of the band, beside the east hit stage
+# and the frm_* pins, since frm_ready reaches the pop pointers and fill counters in
+# the same cycle. The queue entries stay free.
+set packer_regions {}
+if {[info exists packer_fence_width] && $packer_fence_width > 0} {
+    set packer_members [insts_matching \
+        {^\\?u_packer\.(read_pointer_q|write_pointer_q|filled_q|reserved_q|word_q|output_data_q|output_valid_q)}]
+    if {[llength $packer_members] != 58} {
+        error "place: packer fence found [llength $packer_members] control registers, expected 58"
+    }
+    set packer_x1 [expr {[$core xMax] - $stage_width}]
+    set packer_x0 [expr {$packer_x1 - round($packer_fence_width * $dbu)}]
+    lappend packer_regions [place_in_region packer_control [list $packer_x0 $stage_y0 $packer_x1 [$core yMax]] \
+        $packer_members]
+    puts "place: packer fence holds [llength $packer_members] control registers"
+}
+
 # BANK CHANNELS
 # The channels' wires can only leave them sideways, so nothing but the bank's own cells
 # may be placed there: a fence in each channel holds the bank's registers, the tie cells
@@ -238,7 +257,7 @@ source flow/gates.tcl
 # The intake and channel fences and the blockage beside the intake serve global
 # placement only: buffers and clock cells added later join no group, and legalization
 # would push them out of a fence.
-foreach region [list $intake_region {*}$bank_regions] {
+foreach region [list $intake_region {*}$bank_regions {*}$packer_regions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group
     }

@@ -79,3 +79,14 @@ set max_clock_fanout 8              ;# the library's fanout limit binds the tree
 # REPAIR
 set setup_margin 0.0
 
+
+# LEVEL REPLACEMENTS
+# A level's file may replace a shared setting above through its dict level_overrides.
+if {[info exists level_overrides]} {
+    dict for {name value} $level_overrides {
+        if {![info exists $name]} {
+            error "settings: level $level replaces $name, which is no shared setting"
+        }
+        set $name $value
+    }
+}

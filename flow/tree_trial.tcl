@@ -29,6 +29,12 @@ switch -- $trial {
         set cts_cells $buffers
         set tree_passes {latency size balance lead}
     }
+    release_2_1_trim {
+        # Release 2.1's order, with the latency trim measured at each branch's first cell
+        set cts_cells $buffers
+        set tree_passes {latency size balance}
+        set trial_trim_at first_cell
+    }
     no_late {
         set cts_cells $buffers
         set tree_passes {size balance latency lead}
