@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import os
 import re
@@ -13,8 +14,6 @@ from level_settings import level_name, level_settings  # noqa: E402
 # TARGETS
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
-ASPECT_RATIO = 1.6
-ASPECT_TOLERANCE = 0.02
 MACRO_COUNT = 8
 SIDE_CHANNEL = 60.0
 BANK_CHANNEL = 70.0
@@ -28,6 +27,14 @@ TREE_ROOTS = {"bx": r"^u_scan_mux_bx[./]", "core": r"^u_scan_mux_core[./]"}
 CHAIN_BALANCE = 2.0
 SYNC_FIRST_STAGE = r"(^|[./])u_[^./]*sync[^./]*[./]stage1_q"
 SPARE = r"^spare_"                  # spare cells for a metal-only change stay off the chains
+REPEATER = r"sg13g2_(buf|dlygate4sd\d|inv)_"
+
+# FENCES
+HIT_STAGES = {"hit_stage1_q": r"^u_hit_pipe\.stage1_q\[", "hit_stage2_q": r"^u_hit_pipe\.stage2_q\["}
+HIT_STAGE_REGISTERS = 128
+HIT_STAGE_FILL = 0.60
+PACKER_REGISTERS = r"^u_packer\.(read_pointer_q|write_pointer_q|filled_q|reserved_q|word_q|output_data_q|output_valid_q)"
+PACKER_REGISTER_COUNT = 58
 
 EDGE_GROUPS = {
     "west": r"^(stub_in|stub_bc0|hit_in)",
@@ -47,6 +54,14 @@ def setting(settings, name):
     if name not in settings:
         raise ValueError(f"{name} not set in the settings of level {level_name()}")
     return settings[name]
+
+
+def read_settings(path):
+    with open(path) as stream:
+        settings = json.load(stream)
+    if not isinstance(settings, dict):
+        raise ValueError(f"{path}: no JSON object of settings")
+    return settings
 
 
 # LEF
@@ -171,6 +186,12 @@ class Design:
                     port["orient"] = tokens[index + 5]
             self.pins[pin["name"]] = pin
 
+        self.regions = {}
+        if re.search(r"^REGIONS\s+\d+", text, re.M):
+            for tokens in statements(text, "REGIONS"):
+                numbers = [int(t) for t in tokens if re.fullmatch(r"-?\d+", t)]
+                self.regions[tokens[1]] = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers) - 3, 4)]
+
         self.blockages = []
         if re.search(r"^BLOCKAGES\s+\d+", text, re.M):
             for tokens in statements(text, "BLOCKAGES"):
@@ -275,6 +296,31 @@ def intersect(a, b):
     return box if box[0] < box[2] and box[1] < box[3] else None
 
 
+def inside(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def trace_back(design, net, passed):
+    """The cell pin or port behind a net's repeaters, and whether they invert."""
+    # Repair may put buffers, delay cells or pairs of inverters into a path; an odd count inverts the data.
+    inverted = False
+    for _ in range(32):
+        driver = design.driver(net) if net else None
+        if driver is None or driver[0] == "PIN":
+            return driver, inverted
+        master = design.components[driver[0]]["master"]
+        if not re.match(REPEATER, master.name):
+            return (plain(driver[0]), driver[1]), inverted
+        inverted ^= master.name.startswith("sg13g2_inv_")
+        passed.append(driver[0])
+        net = design.net_of.get((driver[0], "A"))
+    return None, inverted
+
+
 def gap(a, b):
     dx = max(a[0] - b[2], b[0] - a[2], 0)
     dy = max(a[1] - b[3], b[1] - a[3], 0)
@@ -325,11 +371,13 @@ def main():
     parser.add_argument("--limits", default=f"signoff/{level_name()}.limits.toml")
     parser.add_argument("--scan-spare", action="append", default=[], metavar="NAME",
                         help="spare flop that a metal-only change has put on a chain")
+    parser.add_argument("--settings", metavar="JSON",
+                        help="the level's settings as tests/level_settings.tcl --json writes them, in place of the level's files")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = level_settings()
+        settings = read_settings(args.settings) if args.settings else level_settings()
         masters, vias = {}, {}
         grid, sites = None, {}
         for name in ("tech_lef", "cell_lef", "macro_lef"):
@@ -356,10 +404,10 @@ def main():
     regions_design = designs["regions"]
 
     # FLOORPLAN
-    # The outline and macro master are the level's; the channels and the scan flop are
-    # the same in every level.
+    # The outline, its ratio and the macro master are the level's; the channels and the
+    # scan flop are the same in every level.
     level = level_name()
-    level_file = f"flow/levels/{level}.tcl"
+    level_file = args.settings or f"flow/levels/{level}.tcl"
     macro_master = setting(settings, "macro_master")
 
     def check_settings():
@@ -427,13 +475,15 @@ def main():
         return verdict(ok), measured, f"{100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} %, after the scan swap"
 
     def check_aspect():
+        target = float(setting(settings, "aspect_ratio"))
+        tolerance = float(setting(settings, "aspect_tolerance"))
         core = floorplan.core()
         width, height = core[2] - core[0], core[3] - core[1]
         ratio = width / height
-        ok = width > height and abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE
+        ok = width > height and abs(ratio / target - 1) <= tolerance + 1e-12
         return (verdict(ok), f"{ratio:.4f} (core {um(width):.2f} x {um(height):.2f} um, "
-                f"{100 * (ratio / ASPECT_RATIO - 1):+.2f} %)",
-                f"{ASPECT_RATIO}:1 long east-west, within {100 * ASPECT_TOLERANCE:.0f} %")
+                f"{100 * (ratio / target - 1):+.2f} %)",
+                f"{target:g}:1 long east-west, within {100 * tolerance:g} % (aspect_ratio, aspect_tolerance of {level_file})")
 
     # MACROS
     macros = placed.macros()
@@ -875,22 +925,10 @@ def main():
             measured += f": {listing(wrong, 3)}"
         return verdict(not wrong), measured, f"only the clock-mux flops ({pattern}) unscanned"
 
-    def source_of(net):
-        # Repair may put buffers, delay cells or pairs of inverters into the scan path; an odd count inverts the data.
-        inverted = False
-        for _ in range(32):
-            driver = placed.driver(net) if net else None
-            if driver is None or driver[0] == "PIN":
-                return driver, inverted
-            master = placed.components[driver[0]]["master"]
-            if not re.match(r"sg13g2_(buf|dlygate4sd\d|inv)_", master.name):
-                return (plain(driver[0]), driver[1]), inverted
-            inverted ^= master.name.startswith("sg13g2_inv_")
-            passed_cells.add(driver[0])
-            net = placed.net_of.get((driver[0], "A"))
-        return None, inverted
+    passed_cells = []
 
-    passed_cells = set()
+    def source_of(net):
+        return trace_back(placed, net, passed_cells)
 
     def check_stitch():
         broken = []
@@ -910,21 +948,24 @@ def main():
             if net is None or source_of(net) != (previous, False):
                 broken.append(f"{chain}: {out}")
         measured = (f"{len(chains)} chains traced from scan_in to scan_out, {len(broken)} breaks, "
-                    f"{len(passed_cells)} buffers and inverters passed on the way")
+                    f"{len(set(passed_cells))} buffers and inverters passed on the way")
         if broken:
             measured += f": {'; '.join(broken[:5])}"
         return verdict(not broken and chains), measured, "scan_in[i], every SCD in chain order and scan_out[i] connected"
 
     # REGIONS AFTER GLOBAL PLACEMENT
-    def region_boxes():
+    def column_boxes():
         design = regions_design
-        area_core = design.core()
         by_x = defaultdict(list)
         for macro in design.macros():
             by_x[macro["x"]].append(design.box(macro))
         if len(by_x) != 2:
             raise ValueError("macros not in two columns after global placement")
-        west, east = (sorted(by_x[x], key=lambda b: b[1]) for x in sorted(by_x))
+        return [sorted(by_x[x], key=lambda b: b[1]) for x in sorted(by_x)]
+
+    def region_boxes():
+        area_core = regions_design.core()
+        west, east = column_boxes()
         top = max(b[3] for b in west + east)
         boxes = {
             "intake (above west column)": (area_core[0], top, west[0][2], area_core[3]),
@@ -940,17 +981,42 @@ def main():
                 boxes[f"{side} bank channel {bank}"] = (lower[0], lower[3], lower[2], upper[1])
         return boxes
 
-    def check_regions():
+    def packer_fence_width():
+        width = settings.get("packer_fence_width")
+        return float(width) if width is not None and float(width) > 0 else None
+
+    # The hit-stage fences stay in the layout. The intake and packer fences serve global
+    # placement only, so they are drawn again here from the settings and the columns, as
+    # the placement script draws them.
+    def fence_boxes():
         design = regions_design
-        boxes = region_boxes()
+        area_core = design.core()
+        west, _ = column_boxes()
+        stage_width = round(float(setting(settings, "hit_stage_width")) * DBU)
+        fences = {}
+        for name in HIT_STAGES:
+            boxes = design.regions.get(name, [])
+            if len(boxes) != 1:
+                raise ValueError(f"region {name} has {len(boxes)} boxes in {design.path}, not 1")
+            fences[name] = boxes[0]
+        bottom = fences["hit_stage1_q"][1]
+        middle = (min(b[0] for b in west) + max(b[2] for b in west)) // 2
+        fences["intake"] = (area_core[0] + stage_width, bottom, middle, area_core[3])
+        width = packer_fence_width()
+        if width is not None:
+            east_end = area_core[2] - stage_width
+            fences["packer"] = (east_end - round(width * DBU), bottom, east_end, area_core[3])
+        return fences
+
+    def densities(boxes):
+        design = regions_design
         rows = design.row_boxes()
         hard = [b["rect"] for b in design.blockages if b["kind"] == "PLACEMENT" and b["density"] == 100.0]
         cells = [design.box(c) for c in design.components.values() if not c["master"].is_block and c["x"] is not None]
         unplaced = sum(1 for c in design.components.values() if c["x"] is None)
         if unplaced:
             raise ValueError(f"{unplaced} components unplaced in {design.path}")
-        parts = []
-        over = []
+        result = {}
         for name, box in boxes.items():
             capacity = 0
             for row in rows:
@@ -958,17 +1024,121 @@ def main():
                 if piece:
                     capacity += overlap(piece, piece) - sum(overlap(piece, b) for b in hard)
             used = sum(overlap(cell, box) for cell in cells)
-            density = used / capacity if capacity else float("inf")
-            parts.append(f"{name} {100 * density:.1f} % ({um(um(used)):.0f} of {um(um(capacity)):.0f} um2)")
-            if density > 1.0:
-                over.append(name)
-        measured = "; ".join(parts)
+            result[name] = (used / capacity if capacity else float("inf"), used, capacity)
+        return result
+
+    def density_text(name, figures):
+        density, used, capacity = figures
+        return f"{name} {100 * density:.1f} % ({um(um(used)):.0f} of {um(um(capacity)):.0f} um2)"
+
+    def check_regions():
+        found = densities(region_boxes())
+        over = [name for name, figures in found.items() if figures[0] > 1.0]
+        measured = "; ".join(density_text(name, figures) for name, figures in found.items())
         return ("FAIL" if over else "REPORT"), measured, "report; fails only above 100 % of the row area"
+
+    def check_hit_fences():
+        area_core = regions_design.core()
+        top = max(b[3] for column in column_boxes() for b in column)
+        stage_width = round(float(setting(settings, "hit_stage_width")) * DBU)
+        fences = fence_boxes()
+        west, east = fences["hit_stage1_q"], fences["hit_stage2_q"]
+        problems = []
+        if west[0] != area_core[0] or west[2] - west[0] != stage_width:
+            problems.append("hit_stage1_q off the west core edge or not hit_stage_width wide")
+        if east[2] != area_core[2] or east[2] - east[0] != stage_width:
+            problems.append("hit_stage2_q off the east core edge or not hit_stage_width wide")
+        for name, box in (("hit_stage1_q", west), ("hit_stage2_q", east)):
+            if box[3] != area_core[3] or box[1] <= top or box[1] != west[1]:
+                problems.append(f"{name} not from one height above the columns to the core top")
+        parts = [f"{name} x {um(box[0]):.2f} to {um(box[2]):.2f} um ({um(box[2] - box[0]):.2f} wide), "
+                 f"y {um(box[1]):.2f} to {um(box[3]):.2f} um" for name, box in (("hit_stage1_q", west), ("hit_stage2_q", east))]
+        measured = (f"{'; '.join(parts)}; {um(west[1] - top):.2f} um above the columns' top at {um(top):.2f} um, "
+                    f"band {um(area_core[3] - top):.2f} um high")
+        if problems:
+            measured += "; " + "; ".join(problems)
+        return (verdict(not problems), measured,
+                f"hit_stage_width {um(stage_width):g} um from the settings, stage 1 at the west core edge and stage 2 at the "
+                f"east one, both from above the columns' top to the core top")
+
+    def check_fence_fill():
+        found = densities({f"{name} fence": box for name, box in fence_boxes().items()})
+        over = [name for name, figures in found.items()
+                if figures[0] > (HIT_STAGE_FILL if name.startswith("hit_stage") else 1.0) + 1e-12]
+        measured = "; ".join(density_text(name, figures) for name, figures in found.items())
+        if over:
+            measured += f"; over the limit: {', '.join(over)}"
+        if packer_fence_width() is None:
+            measured += f"; packer_fence_width not set for level {level}"
+        return (verdict(not over), measured,
+                f"each hit-stage fence <= {100 * HIT_STAGE_FILL:.0f} % of its row area, the other fences <= 100 %")
+
+    def check_packer_fence():
+        width = packer_fence_width()
+        if width is None:
+            return ("REPORT", f"packer_fence_width not set for level {level}, no packer fence",
+                    "checked only where the level sets packer_fence_width")
+        design = regions_design
+        box = fence_boxes()["packer"]
+        registers = [c for c in design.components.values() if re.search(PACKER_REGISTERS, c["plain"])]
+        outside = [c["plain"] for c in registers if not inside(design.box(c), box)]
+        measured = (f"{len(registers) - len(outside)} of {len(registers)} registers inside the fence at "
+                    f"x {um(box[0]):.2f} to {um(box[2]):.2f} um ({width:g} wide), y {um(box[1]):.2f} to {um(box[3]):.2f} um")
+        if outside:
+            measured += f"; outside: {listing(outside, 3)}"
+        ok = len(registers) == PACKER_REGISTER_COUNT and not outside
+        return (verdict(ok), measured,
+                f"all {PACKER_REGISTER_COUNT} pointer, fill, word and output registers of u_packer inside the fence, "
+                f"packer_fence_width west of the east hit-stage fence")
+
+    def check_hit_bus():
+        design = regions_design
+        fences = fence_boxes()
+        band_bottom = region_boxes()["north band"][1]
+        problems = []
+        parts = []
+        stages = {}
+        for name, pattern in HIT_STAGES.items():
+            registers = {c["plain"]: c for c in design.components.values()
+                         if re.search(pattern, c["plain"]) and is_flop(c["master"])}
+            stages[name] = registers
+            points = [centre(design.box(c)) for c in registers.values()]
+            outside = [n for n, c in registers.items() if not inside(design.box(c), fences[name])]
+            if len(registers) != HIT_STAGE_REGISTERS:
+                problems.append(f"{name} has {len(registers)} registers")
+            if outside:
+                problems.append(f"{name} registers outside its fence: {listing(outside, 3)}")
+            if points:
+                parts.append(f"{name} {len(registers) - len(outside)} of {len(registers)} in its fence, "
+                             f"x {um(min(p[0] for p in points)):.2f} to {um(max(p[0] for p in points)):.2f} um, "
+                             f"y {um(min(p[1] for p in points)):.2f} to {um(max(p[1] for p in points)):.2f} um")
+        lengths = []
+        repeaters = []
+        for name, register in stages["hit_stage2_q"].items():
+            path = []
+            source, inverted = trace_back(design, design.net_of.get((register["name"], "D")), path)
+            if source is None or source[0] not in stages["hit_stage1_q"] or source[1] != "Q" or inverted:
+                problems.append(f"D of {name} not from a stage 1 register")
+                continue
+            chain = [register] + [design.components[inst] for inst in path] + [stages["hit_stage1_q"][source[0]]]
+            points = [centre(design.box(c)) for c in chain]
+            lengths.append(sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])))
+            repeaters += [centre(design.box(design.components[inst])) for inst in path]
+        south = sum(1 for point in repeaters if point[1] < band_bottom)
+        parts.append(f"{len(lengths)} bits from stage 1 to stage 2 through {len(repeaters)} repeaters, "
+                     f"{south} of them south of the band (y {um(band_bottom):.2f} um)")
+        if lengths:
+            parts.append(f"path per bit {um(min(lengths)):.0f} to {um(max(lengths)):.0f} um, "
+                         f"mean {um(sum(lengths) / len(lengths)):.0f} um")
+        measured = "; ".join(parts + problems[:3])
+        return (("FAIL" if problems else "REPORT"), measured,
+                f"report; fails only where a stage lacks its {HIT_STAGE_REGISTERS} registers, one stands outside its fence "
+                f"or a bit of stage 2 is not driven by stage 1")
 
     def check_band():
         design = regions_design
-        band = region_boxes()["north band"]
         boxes = region_boxes()
+        band = boxes["north band"]
         crossing = 0
         south_in = defaultdict(int)
         for net, terminals in design.nets.items():
@@ -987,8 +1157,8 @@ def main():
             if north and south:
                 crossing += 1
                 x = min(south, key=lambda p: p[1])[0]
-                centre = boxes["centre column"]
-                south_in["west column" if x < centre[0] else "east column" if x >= centre[2] else "centre column"] += 1
+                middle = boxes["centre column"]
+                south_in["west column" if x < middle[0] else "east column" if x >= middle[2] else "centre column"] += 1
         measured = (f"{crossing} nets with terminals both in the band and south of it "
                     f"(band y {um(band[1]):.2f} to {um(band[3]):.2f} um; southmost terminal in "
                     + ", ".join(f"{k} {v}" for k, v in sorted(south_in.items())) + ")")
@@ -1027,6 +1197,10 @@ def main():
     report.add("scan-ports", "scan ports and chain order connected", check_stitch)
     report.add("region-density", "cell area per region after global placement", check_regions)
     report.add("hit-bus-band", "nets crossing the hit-bus band", check_band)
+    report.add("hit-fences", "hit-stage fences against the settings", check_hit_fences)
+    report.add("fence-fill", "cell area per fence after global placement", check_fence_fill)
+    report.add("packer-fence", "packer registers in their fence", check_packer_fence)
+    report.add("hit-bus", "hit-stage registers and the bus across the band", check_hit_bus)
 
     failed = report.failed()
     passed = sum(1 for item in report.items if item[2] == "PASS")
