@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import collections
+import hashlib
 import os
 import re
 import sys
@@ -315,60 +316,169 @@ for name, (master, (x, y, orientation)) in components.items():
 die_box = db.Box(*die)
 top.shapes(macro_layer).insert(die_box)
 
-# LEGEND
-pitch = round(42 * dbu)
-swatch = round(26 * dbu)
-left = die_box.right + round(60 * dbu)
-right = left + round(600 * dbu)
-row = die_box.top - pitch
+# VIEW
+SAMPLES = 2
+
+
+def new_view(shown, styles):
+    view = lay.LayoutView()
+    view.show_layout(shown, False)
+    view.max_hier()
+    view.clear_layers()
+    view.set_config('background-color', '#ffffff')
+    view.set_config('grid-visible', 'false')
+    view.set_config('text-font', '0')
+    view.set_config('default-font-size', '0')
+    for layer, colour, dither, width in styles:
+        properties = lay.LayerPropertiesNode()
+        properties.source_layer_index = layer
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = dither
+        properties.width = width
+        view.insert_layer(view.end_layers(), properties)
+    return view
+
+
+# LEGEND ENTRIES
 grey_count = (counts[CLOCKS] + others['clock tree'] + others['repair buffers']
               + others['tie cells'] + others['spare cells'] + len(unassigned))
-entries = [(unit_layers[index], unit, counts[index])
+entries = [(unit_layers[index], [unit], counts[index])
            for index, (unit, _, colour) in enumerate(UNITS) if colour is not None]
-entries += [(grey_layer, 'clock tree, clock mux,', grey_count),
-            (None, 'repair buffers, ties,', None), (None, 'spares, unassigned logic', None),
-            (macro_layer, 'SRAM macros', others['macro']),
-            (gate_layer, 'clock gates of registers', gates_drawn)]
-for layer, label, count in entries:
-    if layer is not None:
-        top.shapes(layer).insert(db.Box(left, row, left + swatch, row + swatch))
-    baseline = row + swatch // 5
-    top.shapes(text_layer).insert(db.Text(label, db.Trans(left + swatch + round(15 * dbu), baseline)))
-    if count is not None:
-        number = db.Text(str(count), db.Trans(right, baseline))
-        number.halign = db.Text.HAlignRight
-        top.shapes(text_layer).insert(number)
-    row -= pitch
-top.shapes(text_layer).insert(db.Text(f'cells by unit, {def_path}', db.Trans(die_box.left, die_box.bottom - round(45 * dbu))))
+entries += [(grey_layer, ['clock tree, clock mux,', 'repair buffers, ties,', 'spares, unassigned logic'], grey_count),
+            (macro_layer, ['SRAM macros'], others['macro']),
+            (gate_layer, ['clock gates of registers'], gates_drawn)]
+with open(def_path, 'rb') as source:
+    digest = hashlib.sha256(source.read()).hexdigest()
+caption = f'cells by unit, {def_path} (sha256 {digest[:8]})'
+
+# TEXT SIZES
+# Text is drawn in the viewer's screen font, whose size is fixed in pixels
+# whatever the zoom. Each string is drawn once on a scratch picture at one
+# pixel per um, and its ink is measured there.
+PROBE_ROW = 40
+PROBE_ANCHOR = 10
+texts = sorted({line for _, lines, _ in entries for line in lines}
+               | {str(count) for _, _, count in entries} | {caption})
+probe = db.Layout()
+probe_cell = probe.create_cell('probe')
+probe_layer = probe.layer(1, 0)
+for row, text in enumerate(texts):
+    anchor = db.DVector(PROBE_ANCHOR, PROBE_ANCHOR - (row + 1) * PROBE_ROW)
+    probe_cell.shapes(probe_layer).insert(db.DText(text, db.DTrans(anchor)))
+probe_width = PROBE_ANCHOR + 20 * max(len(text) for text in texts)
+probe_height = PROBE_ROW * len(texts)
+pixels = new_view(probe, [(probe_layer, 0x000000, 0, 0)]).get_pixels_with_options(
+    probe_width, probe_height, 0, SAMPLES, 0, db.DBox(0, -probe_height, probe_width, 0))
+ink_right = [None] * len(texts)
+ink_rows = [[] for _ in texts]
+for y in range(probe_height):
+    row = y // PROBE_ROW
+    inked = [x for x in range(probe_width) if pixels.pixel(x, y) & 0xffffff != 0xffffff]
+    if inked:
+        ink_right[row] = max(ink_right[row] or 0, inked[-1])
+        ink_rows[row].append(y - row * PROBE_ROW)
+for row, text in enumerate(texts):
+    if ink_right[row] is None:
+        fail(f'the text "{text}" leaves no ink on the scratch picture')
+    if ink_right[row] == probe_width - 1 or min(ink_rows[row]) == 0 or max(ink_rows[row]) == PROBE_ROW - 1:
+        fail(f'the text "{text}" runs off its place on the scratch picture')
+width_of = {text: ink_right[row] - PROBE_ANCHOR + 1 for row, text in enumerate(texts)}
+
+# Text is centred on its line by the ink of the digits, which stand on the
+# baseline and reach the height of the capitals.
+digit_rows = [y for row, text in enumerate(texts) if text.isdigit() for y in ink_rows[row]]
+ink_middle = PROBE_ROW - PROBE_ANCHOR - (min(digit_rows) + max(digit_rows) + 1) / 2
+
+# LEGEND
+# Sizes are pixels of the PNG.
+PICTURE_WIDTH = 1000
+MARGIN = 12
+LINE = 17
+SWATCH = 11
+LABEL_GAP = 7
+COUNT_GAP = 16
+COLUMN_GAP = 28
+WIDE_DIE = 2.0                      # width to height, above which the legend goes below the die
+
+label_width = max(width_of[line] for _, lines, _ in entries for line in lines)
+count_width = max(width_of[str(count)] for _, _, count in entries)
+column_width = SWATCH + LABEL_GAP + label_width + COUNT_GAP + count_width
+
+# Pixel positions count from the die's lower left corner, upwards.
+die_width = die_box.width() / dbu
+die_height = die_box.height() / dbu
+if die_width > WIDE_DIE * die_height:
+    scale = (PICTURE_WIDTH - 2 * MARGIN) / die_width
+    columns = max(1, int((PICTURE_WIDTH - 2 * MARGIN + COLUMN_GAP) // (column_width + COLUMN_GAP)))
+    legend_left = 0
+    legend_top = -LINE / 2
+else:
+    scale = (PICTURE_WIDTH - 2 * MARGIN - COLUMN_GAP - column_width) / die_width
+    columns = 1
+    legend_left = die_width * scale + COLUMN_GAP
+    legend_top = die_height * scale
+if scale <= 0:
+    fail(f'the legend, {column_width} pixels wide, leaves no room for the die')
+
+# Entries fill the columns top to bottom, and an entry of several lines is
+# never split between two columns.
+line_count = sum(len(lines) for _, lines, _ in entries)
+rows = -(-line_count // columns)
+while True:
+    groups = [[]]
+    used = 0
+    for entry in entries:
+        if groups[-1] and used + len(entry[1]) > rows:
+            groups.append([])
+            used = 0
+        groups[-1].append(entry)
+        used += len(entry[1])
+    if len(groups) <= columns:
+        break
+    rows += 1
+
+
+def to_dbu(pixels):
+    return round(pixels / scale * dbu)
+
+
+def place_text(text, x, middle):
+    anchor = db.Vector(die_box.left + to_dbu(x), die_box.bottom + to_dbu(middle - ink_middle))
+    top.shapes(text_layer).insert(db.Text(text, db.Trans(anchor)))
+
+
+# Below the die the columns are spread over its width.
+column_pitch = column_width + COLUMN_GAP
+if len(groups) > 1:
+    column_pitch = (die_width * scale - column_width) / (len(groups) - 1)
+for column, group in enumerate(groups):
+    left = legend_left + column * column_pitch
+    line = 0
+    for layer, lines, count in group:
+        middle = legend_top - (line + 0.5) * LINE
+        swatch = db.Box(to_dbu(left), to_dbu(middle - SWATCH / 2), to_dbu(left + SWATCH), to_dbu(middle + SWATCH / 2))
+        top.shapes(layer).insert(swatch.moved(die_box.left, die_box.bottom))
+        place_text(str(count), left + column_width - width_of[str(count)], middle)
+        for label in lines:
+            place_text(label, left + SWATCH + LABEL_GAP, legend_top - (line + 0.5) * LINE)
+            line += 1
+caption_middle = min(0, legend_top - rows * LINE) - LINE
+place_text(caption, 0, caption_middle)
 
 # PICTURE
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.max_hier()
-view.clear_layers()
-view.set_config('background-color', '#ffffff')
-view.set_config('grid-visible', 'false')
-view.set_config('text-font', '0')
-view.set_config('default-font-size', '0')
 styles = [(grey_layer, GREY, 0, 0)]
 styles += [(unit_layers[index], colour, 0, 0) for index, (_, _, colour) in enumerate(UNITS) if colour is not None]
 styles += [(macro_layer, MACRO_OUTLINE, 1, 2), (gate_layer, 0x000000, 1, 2), (text_layer, 0x000000, 0, 0)]
-for layer, colour, dither, width in styles:
-    properties = lay.LayerPropertiesNode()
-    properties.source_layer_index = layer
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = dither
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
+view = new_view(layout, styles)
 
 # Rows are under two pixels high, so the picture is drawn with 2x2 samples per
 # pixel to keep them from breaking into lines.
-margin = 20
-picture = db.DBox(die_box.left / dbu - margin, die_box.bottom / dbu - 3 * margin,
-                  right / dbu + margin, die_box.top / dbu + margin)
-picture_width = 1000
-picture_height = round(picture_width * picture.height() / picture.width())
+picture_top = max(die_height * scale, legend_top) + MARGIN
+picture_bottom = caption_middle - LINE / 2 - MARGIN
+picture = db.DBox(die_box.left / dbu - MARGIN / scale, die_box.bottom / dbu + picture_bottom / scale,
+                  die_box.left / dbu + (PICTURE_WIDTH - MARGIN) / scale, die_box.bottom / dbu + picture_top / scale)
+picture_height = round(picture_top - picture_bottom)
 view.zoom_box(picture)
-view.save_image_with_options(png_path, picture_width, picture_height, 0, 2, 0)
-print(f'wrote {png_path} ({picture_width} x {picture_height}, {os.path.getsize(png_path)} bytes)')
+view.save_image_with_options(png_path, PICTURE_WIDTH, picture_height, 0, SAMPLES, 0)
+print(f'wrote {png_path} ({PICTURE_WIDTH} x {picture_height}, {os.path.getsize(png_path)} bytes)')
