@@ -41,6 +41,14 @@ $(BUILD)/final/ssu.def: $(BUILD)/stamps/final.hash
 $(BUILD)/final/ssu.gds: $(BUILD)/stamps/gds.hash
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/ssu.def $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 
+# FRM_READY PATHS AT PLACEMENT
+.PHONY: frm-ready-path
+
+frm-ready-path: $(BUILD)/placed.def flow/frm_ready_path.tcl
+	$(LAYOUT_RUN) flow/frm_ready_path.tcl > $(BUILD)/frm_ready_path.log 2>&1 || (tail -20 $(BUILD)/frm_ready_path.log; exit 1)
+	grep "frm_ready path:" $(BUILD)/frm_ready_path.log
+	cat $(BUILD)/reports/placed_frm_ready_ends.rpt
+
 # TREE TRIALS
 # The clock tree stage on one placement with other cells and passes, each in a
 # folder of its own, with the spread of the high phase and the skew of each.
@@ -56,6 +64,6 @@ tree-trials: $(BUILD)/placed.def
 	    > $(TRIALS_BUILD)/{}/cts.log 2>&1; echo "trial {}: exit $$?"'
 	@for trial in $(TREE_TRIALS); do \
 	  echo "== $$trial"; \
-	  grep -E 'clock duty: (built|final) all|clock latency: [0-9]+ buffers|cts: the core clock pins spread|CTS-0912|read clock: .*(lead|skew)' \
+	  grep -E 'clock duty: (built|final) all|clock latency: [0-9]+ buffers|clock latency: (built|passes|final) |cts: the core clock pins spread|CTS-0912|read clock: .*(lead|skew)' \
 	    $(TRIALS_BUILD)/$$trial/cts.log || echo "trial $$trial: no figures"; \
 	done

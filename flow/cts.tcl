@@ -97,7 +97,8 @@ if {![info exists tree_passes]} {
 }
 estimate_parasitics -placement
 duty_spread built
-if {$latency_trim_at eq "registers"} {
+set latency_reported [expr {$latency_trim_at eq "registers" || [info exists trial]}]
+if {$latency_reported} {
     latency_report built
 }
 foreach pass $tree_passes {
@@ -112,7 +113,7 @@ foreach pass $tree_passes {
     estimate_parasitics -placement
 }
 duty_spread passes
-if {$latency_trim_at eq "registers"} {
+if {$latency_reported} {
     latency_report passes
 }
 
@@ -143,6 +144,10 @@ report_cell_usage > $reports/cts_cells.rpt
 
 if {$read_clock_lead > 0} {
     read_clock_report
+}
+
+if {$latency_reported} {
+    latency_report final
 }
 
 # The build stops here, before routing, when the core tree spreads the high phase
