@@ -50,3 +50,37 @@ ssu_idle,setup_slack_ns,0.775409
 ssu_idle,synth_cells,20657
 ssu_idle,timed_endpoints,31710
 ssu_idle,wire_length_um,2.66804e+06
+ssu_wide,bench_first_word_cycles,12
+ssu_wide,bench_regions_per_kcycle,1000
+ssu_wide,bench_regions_per_kcycle_fixed_seeds,668
+ssu_wide,bench_regions_per_kcycle_sector_seeds,895
+ssu_wide,cell_area_um2,522277
+ssu_wide,core_area_um2,2.31909e+06
+ssu_wide,die_area_um2,2.37489e+06
+ssu_wide,excepted_endpoints,1904
+ssu_wide,exceptions,12
+ssu_wide,hold_slack_ns,0.077779
+ssu_wide,max_delays_ns,7
+ssu_wide,period_ns,7.272
+ssu_wide,power_mw,56.187
+ssu_wide,setup_slack_ns,0.426952
+ssu_wide,synth_cells,20657
+ssu_wide,timed_endpoints,31711
+ssu_wide,wire_length_um,2.62001e+06
+ssu_wide_idle,bench_first_word_cycles,12
+ssu_wide_idle,bench_regions_per_kcycle,1000
+ssu_wide_idle,bench_regions_per_kcycle_fixed_seeds,668
+ssu_wide_idle,bench_regions_per_kcycle_sector_seeds,895
+ssu_wide_idle,cell_area_um2,522277
+ssu_wide_idle,core_area_um2,2.31909e+06
+ssu_wide_idle,die_area_um2,2.37489e+06
+ssu_wide_idle,excepted_endpoints,1904
+ssu_wide_idle,exceptions,12
+ssu_wide_idle,hold_slack_ns,0.077779
+ssu_wide_idle,max_delays_ns,7
+ssu_wide_idle,period_ns,7.272
+ssu_wide_idle,power_mw,24.2154
+ssu_wide_idle,setup_slack_ns,0.426952
+ssu_wide_idle,synth_cells,20657
+ssu_wide_idle,timed_endpoints,31711
+ssu_wide_idle,wire_length_um,2.62001e+06
