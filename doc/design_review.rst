@@ -688,3 +688,181 @@ derivative was built (runs r15 to r17).
      - serious
      - The merge reads the LEF of every kit macro that the DEF places.
      - sign-off ``lvs`` on ``ssu512``; ``ssu``'s GDS is unchanged (sha256 9c23d15c)
+
+Derivative ``ssu_wide``
+-----------------------
+
+Rows W1 to W8 are the findings on the plan of the derivative ``ssu_wide``,
+release 2.1's block in the outline of a strip at most 1,000 um tall. W3 to W8
+are lesser points. Their figures come from the level's first placement (run
+r19) and its tree trials (run r20) unless the row names a run. The last column
+names the run in which each covering check ran, r21 being the development
+sign-off of the routed layout. Rows W9 to W11 are findings made while the level
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The strip makes the core 2.40:1 (2,359.68 x 982.80 um). The floorplan
+       check held every level to 1.6:1 within 2%, so it would fail the level's
+       correct outline, and the limits had no figure for the strip's height.
+     - serious
+     - The ratio and its tolerance are settings of the level (``aspect_ratio``,
+       ``aspect_tolerance``), 1.6 for ``ssu`` and ``ssu512`` and 2.40 for
+       ``ssu_wide``, and the floorplan check takes them from there. The locked
+       limits of ``ssu_wide`` hold ``die_height_um`` to 1,000 and
+       ``die_area_um2`` to 2,430,000, ``ssu``'s budget. The outline is derived
+       in the specification (LEIPZIG-SSU specification, section Derivative
+       ``ssu_wide``, Outline).
+     - check-floorplan on ``ssu``, ``ssu512`` and ``ssu_wide`` (``ssu_wide``:
+       runs r19 and r21); sign-off ``goals``, ``die_height_um`` and
+       ``die_area_um2``, on ``ssu_wide`` (run r21)
+   * - W2
+     - Release 2.1's latency trim measures a branch at its first cell, and
+       ``ssu512``'s trim measures at the registers only in a level with a
+       read-clock lead (row M9). ``ssu_wide`` has no lead, so it would take the
+       first-cell trim, which on ``ssu512``'s larger die left each trimmed
+       branch late by its own depth and the latest register at 2.762 ns, over
+       2.7 ns (run r15).
+     - serious
+     - Where the trim measures is a setting of its own, ``latency_trim_at``,
+       apart from the lead: ``first_cell`` for ``ssu``, whose layout must not
+       move, and ``registers`` for ``ssu512`` and ``ssu_wide``. ``ssu_wide``
+       takes ``ssu512``'s order (sizing, balance, trim) with chains of inverter
+       pairs. The tree trials on the first placement come before any trunk
+       plan, and a trunk is planned only where they need one. With the level's
+       passes the latest sink came at 2.232 ns at placement, so none is built.
+       At the end of the trials the timer's latency report puts the latest
+       ``clk_hr`` pin at 2.365 ns with release 2.1's trim and at 2.247 ns with
+       the level's passes.
+     - check-clock-tree on ``ssu_wide``, insertion delay and skew (run r21);
+       the record of ``make LEVEL=ssu_wide tree-trials`` (run r20);
+       check-ssu-frozen in ``make signoff``
+   * - W3
+     - At the width that 52% gives, about 4,946 sites, a VSS TopMetal1 stripe
+       of the shared grid stands at x 1,605.24 um, inside the first 30 um of the
+       centre column beside the east macro column, where the bank channels'
+       wires turn, and the east side channel keeps one stripe. ``ssu512`` has a
+       VDD stripe at x 1,491.84 um in the same zone of its centre column and a
+       VSS stripe at x 773.64 um in the zone beside its west column.
+     - minor
+     - ``ssu_wide``'s core is 4,916 sites wide, the middle of the widths from
+       4,910 to 4,921 sites that clear both zones and keep two stripes over each
+       side channel, at 52.32%. ``ssu512``'s layout is frozen and keeps its
+       stripes, which stay open.
+     - the TopMetal1 stripes of ``ssu_wide``'s placed layout (run r19) and of
+       its abstract (run r21) against the zones (LEIPZIG-SSU specification,
+       section Derivative ``ssu_wide``, Outline), no check of our own;
+       ``ssu512`` open, its layout held by check-ssu512-frozen (row W11)
+   * - W4
+     - ``ssu_wide`` keeps the locked workload goal of 57.0 mW, and release 2.1
+       draws 55.80 mW, 1.2 mW under it. The clock tree's power moved by 2.10 mW
+       between two builds of the same function (run r10) and by 2.31 mW between
+       releases 2.0 and 2.1 (run r14), and the sign-off measures power on the
+       final layout only.
+     - minor
+     - Power with the workload's activity is reported from the clock tree stage
+       on, so that a tree that draws more is seen before routing. The idle goal
+       of 27.67 mW leaves 4.2 mW.
+     - sign-off ``power`` on signoff/ssu_wide.toml and
+       signoff/ssu_wide_idle.toml (run r21); ``make LEVEL=ssu_wide
+       stage-power`` from the tree stage on (row W10, run r21)
+   * - W5
+     - The north band is 271 um tall. Release 2.1's packer fills 47% of the rows
+       over the east column (check-floorplan, region density), which would be
+       89% of the 202,000 um2 there. ``frm_ready`` reaches the packer's pop
+       pointers and fill counters in the same cycle, and that path was release
+       2.0's worst (+0.480 ns, run r12).
+     - minor
+     - The packer's 58 control and output registers are fenced 150 um wide
+       beside the east hit stage, next to the ``frm_*`` pins. Its 888 queue
+       flops are left to placement, which puts 267 of them over the centre
+       column on the first placement. The slack of the ``frm_ready`` paths is
+       reported at placement, +0.691 ns on the first placement.
+     - ``make LEVEL=ssu_wide frm-ready-path`` (runs r19 and r21);
+       check-floorplan's packer-fence item on ``ssu_wide`` (runs r19 and r21);
+       sign-off ``slack`` in ``hr`` at the slow corner (run r21)
+   * - W6
+     - In the 271 um band a hit-stage strip of 40 um has 69 rows of two 16.8 um
+       scan flops, 138 places for its 128 registers, and would be 93% full
+       (78% of its row area).
+     - minor
+     - The level widens both strips to 62.4 um (``hit_stage_width``), three
+       flops a row, 207 places, 62% full (50% of the row area).
+     - check-floorplan on ``ssu_wide``, its hit-fences and fence-fill items
+       (runs r19 and r21)
+   * - W7
+     - The pin generator scaled the west and east pins with the band's height,
+       as for ``ssu512``. On ``ssu_wide``'s die that put the lowest west pin
+       5.8 um above the macro columns, and 68 pairs of west Metal3 pins 0.42 um
+       apart, on neighbouring tracks (198 such pairs on the west and east
+       edges).
+     - minor
+     - ``--band 10 20`` spreads the west and east pins from 10 um over the
+       columns to 20 um under the north edge, in proportion to their place in
+       ``ssu``'s span, and ``--gap 0.84`` keeps pins of one layer at least
+       0.84 um apart in ``ssu``'s order. The lowest pin stands at 729.12 um.
+     - check-pins and check-pins-bad on ``ssu_wide``, with the band and gap of
+       the level's settings ``pin_band`` and ``pin_min_gap`` (run r21)
+   * - W8
+     - The plan gave ``ssu``'s north band as about 494 um, where it is 506 um
+       (row M6). It gave the band over each column as about 386,000 um2 of rows
+       in ``ssu`` and 207,000 um2 in ``ssu_wide``, which is the whole band
+       762.8 um wide, where its rows above the halo are 381,000 and 202,000 um2.
+       It gave the starting utilization as 52.24%, the floorplan stage's line
+       without the macros' 264 tie cells, where the count that gives release
+       2.1's 51.32% gives 52.32%. Release 2.1's core is 2,364,406 um2, not
+       2,364,414 um2.
+     - minor
+     - The specification gives the corrected figures (LEIPZIG-SSU
+       specification, section Derivative ``ssu_wide``).
+     - check-floorplan on ``ssu_wide``, utilization and region density (runs
+       r19 and r21)
+   * - W9
+     - The pin check compared the level's pin file with the layout's pin list
+       line by line. The layout's list runs by position along each edge, while
+       the pin file keeps ``ssu``'s order where it spreads pins that ``ssu``
+       has at one point. On ``ssu_wide`` seven pairs of pins stand in the other
+       order in the two lists, so the check would fail a correct layout.
+     - minor
+     - The check compares both lists sorted. It still holds every pin to its
+       edge, layer and point, and the order along each edge to ``ssu``'s
+       frozen order.
+     - check-pins and check-pins-bad on ``ssu_wide`` (run r21)
+   * - W10
+     - The workload power of row W4 was reported only by the sign-off, on the
+       routed layout. Reported at the tree stage, it comes out 5.4 to 5.6 mW
+       under the sign-off's figure on both levels: 50.80 mW against 56.19 mW
+       (run r21) on ``ssu_wide`` and 50.20 mW against 55.80 mW (run r14) on
+       ``ssu``. A stage figure under the goal of 57.0 mW therefore does not
+       show that the routed layout meets it.
+     - minor
+     - ``make stage-power`` runs the workload test of the bench on the netlist
+       of a saved stage with every net of the block dumped, and the timer
+       reports power with that activity in ``hr`` at the typical corner, with
+       placement wires at the tree stage. Both activities are zero-delay runs
+       without glitches, so the gap comes from the stage's netlist and
+       placement wires against the sign-off's own activity and extraction.
+       The stage figure compares builds and is not a sign-off figure.
+     - ``make LEVEL=ssu_wide stage-power`` (run r21); sign-off ``power``
+   * - W11
+     - ``make signoff`` held only ``ssu``'s final DEF to its release, so a
+       change made for ``ssu_wide`` in the shared flow could move ``ssu512``'s
+       layout, whose views were handed off with release 3.0. Nothing held a
+       level built from ``ssu``'s RTL to ``ssu``'s netlist.
+     - serious
+     - ``make signoff`` also fails when ``ssu512``'s final DEF differs from
+       release 3.0's (sha256 fe38c200). ``make check-netlist-same`` fails when
+       a level built from ``ssu``'s RTL without a define does not synthesize to
+       ``ssu``'s netlist of releases 2.1 and 3.0 (sha256 3d0dc4ae), and
+       ``ssu_wide`` runs it among its own checks.
+     - check-ssu512-frozen in ``make signoff``, with check-ssu512-frozen-bad
+       as its bad case; check-netlist-same and check-netlist-same-bad on
+       ``ssu_wide`` (run r21)

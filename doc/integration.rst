@@ -13,8 +13,9 @@ release 2.0 (revision C), or run r08, the release run of release 1.0, whose
 layout release 1.1 (run r09) kept for its base layers. The outline, the pins and
 their order, the keep-outs, the supply stripes and the port budgets are the same
 in all four releases. The sections on the releases at the end say what changed
-for the chip top. The derivative ``ssu512``, the same block with a map of 512
-crossings, has the last section, with figures of its own.
+for the chip top. The derivatives ``ssu512``, the same block with a map of 512
+crossings, and ``ssu_wide``, the same block in a wide and low outline, have the
+last two sections, with figures of their own.
 
 Outline
 -------
@@ -758,3 +759,212 @@ macro's Liberty at 1.32 V and -55 C, the kit's only fast view of it, with the
 cells at -40 C. The SPEF and Liberty views are estimates, as for ``ssu``. The
 folder of run r17 is not for use, because its GDS was written before the GDS
 merge placed the mirrored macros right.
+
+Derivative ``ssu_wide``
+-----------------------
+
+``ssu_wide`` is release 2.1's block in the outline of a strip at most 1,000 um
+tall, for a chip that has room for the block only between its pixel array and
+its uplink framer. It is built from ``ssu``'s RTL and synthesizes to ``ssu``'s
+netlist (``make LEVEL=ssu_wide check-netlist-same``), so its macros, ports,
+their sides and order, clocks and modes, resets, rate switch, port budgets with
+their drivers and loads, and SDC assumptions are those of ``ssu``, and the rules
+of the sections above hold for it. The requests do not change either, so this
+section has no part on them. The figures below are the derivative's own, every
+one of them from run r21, the development sign-off of its routed layout (final
+DEF sha256 1262066f, GDS a3682254, SIGNOFF PASS on signoff/ssu_wide.toml), and
+none from a release run.
+
+Outline of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows follow from the die's height limit of 1,000 um, and the width from the
+starting utilization of 52% and the places of the supply stripes (LEIPZIG-SSU
+specification, section Derivative ``ssu_wide``). The margins are those of
+``ssu``.
+
+=============================== ============================ ==================
+item                            derivation                   size
+=============================== ============================ ==================
+core width                      4,916 sites of 0.48 um       2,359.68 um
+core height                     260 rows of 3.78 um          982.80 um
+margin, east and west           21 sites                     10.08 um each
+margin, north and south         2 rows                       7.56 um each
+die                             core plus margins            2,379.84 x 997.92 um
+die area                                                     2,374,890 um2
+=============================== ============================ ==================
+
+The sign-off holds the die to 1,000 um in height and 2,430,000 um2 in area. The
+macro columns stand at x = 70.16 um (west) and 1,606.64 um (east), flush with
+the south core edge, and reach y = 719.09 um. The keep-outs are those of
+``ssu``. The abstract obstructs TopMetal1 from x = 16.54 to 2,362.34 um over the
+whole height, and neither the final layout nor the abstract holds a TopMetal2
+shape. The hit-bus stages stand in strips 62.4 um wide at the edges of the north
+band, the first at x = 10.08 to 72.48 um and y = 730 to 987 um, the second at
+x = 2,307.36 to 2,369.76 um and y = 733 to 987 um (extent of the 128 flops in
+the final DEF). The block has 323 spare cells in 19 groups.
+
+Pins of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep ``ssu``'s edges, layers and order (flow/pin_order.csv).
+flow/levels/pin_spread.py spreads them into the level's pin file,
+flow/levels/ssu_wide_pins.csv. North pins move with the die's width. West and
+east pins spread over the band from 10 um above the macro columns to 20 um
+below the north edge, each in proportion to its place in ``ssu``'s span, and
+pins of one layer on one edge stand at least 0.84 um apart. The layout places
+the pins from the pin file, ``make LEVEL=ssu_wide check-pins`` holds the layout
+to it, and the hand-off file ``ssu_pins.csv`` gives every pin's edge, layer and
+centre in the order along each edge.
+
+========================================== ===== ===== ======== ==========================
+pins                                       edge  count layers   position (um)
+========================================== ===== ===== ======== ==========================
+``stub_in``, ``stub_bc0``                  west  129   Metal3/5 y = 729.12 to 787.08
+``hit_in``                                 west  128   Metal3/5 y = 821.94 to 977.76
+``frm_data``                               east  40    Metal3/5 y = 729.12 to 897.96
+``hit_out``                                east  128   Metal3/5 y = 763.56 to 921.90
+``frm_valid``, ``frm_ready``               east  2     Metal3   y = 976.92 and 977.76
+``scan_in[2]`` to ``scan_in[7]``           north 6     Metal2/4 x = 25.44 to 27.36
+``scan_out``                               north 8     Metal2   x = 773.76 to 791.04
+``pkt_data``, ``pkt_valid``, ``pkt_ready`` north 34    Metal2/4 x = 862.08 to 1,037.76
+``rst_bx_n``                               north 1     Metal2   x = 996.00
+``test_mode``                              north 1     Metal2   x = 1,135.68
+``rst_core_n``                             north 1     Metal2   x = 1,151.04
+``clk_bx``                                 north 1     Metal4   x = 1,181.76
+``clk_hr``                                 north 1     Metal4   x = 1,187.52
+``clk_lr``                                 north 1     Metal4   x = 1,193.28
+``clk_scan``                               north 1     Metal4   x = 1,199.04
+``scan_in[0]``, ``scan_in[1]``             north 2     Metal2/4 x = 2,353.44
+``scan_en``                                north 1     Metal2   x = 2,354.40
+========================================== ===== ===== ======== ==========================
+
+That is 257 pins on the west edge, 170 on the east edge and 58 on the north
+edge, 485 in all, and none on the south edge. The clock pins sit near the middle
+of the north edge, 5.76 um apart, with ``clk_hr`` next to ``clk_lr``.
+
+Power of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 stripes from the south edge of the die to the
+north edge, over the macros as well.
+
+======= ======= ========= ========= ====================== ==============
+net     stripes width     pitch     first stripe           last stripe
+======= ======= ========= ========= ====================== ==============
+VDD     31      2.2 um    75.6 um   x = 55.44 um           x = 2,323.44 um
+VSS     32      2.2 um    75.6 um   x = 17.64 um           x = 2,361.24 um
+======= ======= ========= ========= ====================== ==============
+
+The sign-off's IR-drop figure assumes one pair of the chip's TopMetal2 straps
+at y = 121.5 um and another at y = 850.3 um, ``ssu``'s heights of 150 and
+1,050 um scaled with the die's height. Their crossings with the stripes give 62
+feed points on VDD and 64 on VSS, which flow/power_sources.py writes into
+signoff/ssu_wide.power.toml. As for ``ssu``, each feed point is an ideal
+source. On the workload the static drop is 0.175% on VDD (2.11 mV) and 0.207%
+on VSS (2.49 mV), against the limit of 3% per rail. No other strap positions
+were run. We ask the chip top for at least two pairs of straps across the
+block, and rerun the analysis at the heights it uses if they differ.
+
+The derivative keeps ``ssu``'s power goals (mode ``hr``, typical corner,
+sign-off ``power``):
+
+============================= ============ ============ ============ ===============
+figure                        limit        ``ssu_wide`` of which     ``ssu``,
+                                                        macros       release 2.1
+============================= ============ ============ ============ ===============
+workload                      <= 57.0 mW   56.19 mW     23.36 mW     55.80 mW
+idle window, 400 to 1,900 ns  <= 27.67 mW  24.22 mW     10.89 mW     23.46 mW
+============================= ============ ============ ============ ===============
+
+The clock network takes 10.25 mW of the workload figure. The derivative draws
+0.39 mW more than release 2.1 on the workload and 0.76 mW more on the idle
+window.
+
+Clocks of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree is built from a root at the centre of the north edge, under the
+clock pins, with release 2.1's clock mux, scan muxes and register gates and no
+read-clock lead (LEIPZIG-SSU specification, section Derivative ``ssu_wide``).
+This is inside the block and changes nothing at the ports. The core clock
+reaches the port registers as follows:
+
+===== ========= ============================== ==================================
+mode  corner    mean arrival at the ``frm_*``  range at those registers (ns)
+                and ``pkt_*`` registers, from
+                the pin (ns)
+===== ========= ============================== ==================================
+hr    slow      2.039                          2.000 to 2.086
+hr    typical   1.320                          1.294 to 1.352
+hr    fast      0.907                          0.890 to 0.930
+lr    slow      2.017                          1.978 to 2.064
+lr    typical   1.306                          1.280 to 1.339
+lr    fast      0.898                          0.882 to 0.921
+===== ========= ============================== ==================================
+
+The figures are the late arrivals at the 93 registers of ``frm_*`` and
+``pkt_*`` in the hand-off timing summary of run r21. The sign-off's ``clocks``
+check, over its 104 core port registers, gives means of 1.971 ns (slow), 1.250
+ns (typical) and 0.846 ns (fast) in hr. At the registers behind ``frm_*`` and
+``pkt_ready``, ``make LEVEL=ssu_wide check-clock-tree`` finds at most 19 ps
+(slow) and 8 ps (fast) between lr and hr, against the limit of 150 ps.
+``clk_bx`` arrives at its port registers at 1.204 ns (slow), 0.776 ns (typical)
+and 0.538 ns (fast), and ``clk_scan`` at 1.867, 1.185 and 0.805 ns in mode
+``shift`` (sign-off ``clocks``). Against release 2.1 of ``ssu`` the core clock
+comes 0.378 ns earlier (2.039 against 2.417 ns) and ``clk_bx`` 0.069 ns later
+(1.204 against 1.135 ns) at the slow corner, so the chip top must time each
+level with its own views.
+
+The rate switch keeps its figures within the same limits and bar:
+
+=================================================== =============== ============ ===============================
+rate switch figure                                  limit           measured     from
+=================================================== =============== ============ ===============================
+shortest core clock phase, synthesized netlist      >= 3.6 ns       3.6330 ns    ``make check-req8``, run r21
+shortest phase, routed netlist, slow and fast       >= 3.6 ns       3.6245 ns,   ``make check-req8-routed``,
+                                                                    3.6324 ns    run r21
+shortest phase at every core clock pin, hr, slow    >= 3.6 ns       3.6239 ns,   ``make check-clock-phases``,
+and fast                                                            3.6306 ns    run r21
+longest switch                                      <= 8 ``clk_lr`` 5.50 cycles  ``make check-req8``, run r21
+=================================================== =============== ============ ===============================
+
+The phases meet the bar of 3.615 ns with 8.9 ps to spare at the worst pin, so a
+clock with up to 15 ps of duty-cycle distortion at the pins still leaves every
+core phase at 3.6 ns or more.
+
+Scan of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~
+
+The eight chains hold 4,584 of the 4,636 flops (98.88%). The 14 flops of the
+clock mux and the 38 spare flops (34 on the core tree, 4 on the ``clk_bx``
+tree) are off the chains. The chain lengths are those of release 2.1, and every
+chain flushes a walking one in the final netlist (``make LEVEL=ssu_wide
+check-scan``). In the final netlist of run r21 (``make LEVEL=ssu_wide
+scan-figures``) the chains are:
+
+===== =============================================== ======
+chain main units                                      flops
+===== =============================================== ======
+0     intake, a hit bus stage                         330
+1     intake, a hit bus stage                         331
+2     scheduler, engine 1, dispatch, bank 1           653
+3     engines 2 and 0, cone table, dispatch           654
+4     cone table, packer, packet receiver             654
+5     packer, engines 0, 2 and 3                      654
+6     engines 1, 3, 0 and 2                           654
+7     packer, banks 3 and 2, engine 3                 654
+===== =============================================== ======
+
+Hand-off views of ``ssu_wide``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=ssu_wide handoff`` writes the views of section `Hand-off views`_
+into build/ssu_wide/handoff, with the same file names as ``ssu``'s, since the
+top cell is ``ssu`` in all three levels. The chip top must therefore keep the
+folders apart and check each against its own manifest.csv. The fast corner's
+timing takes the macro's Liberty at 1.32 V and -55 C, the kit's only fast view
+of it, with the cells at -40 C. The SPEF and Liberty views are estimates, as
+for ``ssu``. The folder of run r21 passes the read-back (``make LEVEL=ssu_wide
+check-handoff``, 15 items), but it serves development only: its manifest names
+commit d2b33fb with files changed, not a clean tree.

@@ -6,7 +6,8 @@ chip. It stores the stubs of every bunch crossing in a map of 256 crossings and
 answers region requests with the best K stubs inside each request's curvature
 cone. This note gives everything that is seen at the ports, with the outcome
 wherever two requests can meet on one address or resource. The internal design
-is in the specification.
+is in the specification. The derivative ``ssu_wide``, the same block in a wide
+and low outline, has this interface unchanged.
 
 Ports
 -----

@@ -841,3 +841,293 @@ The tree stage takes its plan from the level's settings (flow/levels/ssu512.tcl)
 
 ``ssu``'s stage is unchanged: its passes (trim, sizing, balance) and cells are
 those of release 2.1, and its read-clock lead is zero.
+
+Derivative ``ssu_wide``
+-----------------------
+
+A third chip of the family has room for the block only in the strip between its
+pixel array and its uplink framer, which is at most 1,000 um tall from north to
+south and longer from east to west. The derivative ``ssu_wide`` is release 2.1's
+block in the outline of that strip. It is built from ``ssu``'s RTL without a
+define and has ``ssu``'s synthesized netlist, function, macros
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``), ports, pin sides and order, clocks, modes,
+constraints and every timing and power target. ``make check-netlist-same`` holds
+the netlist to ``ssu``'s. It compares the sha256 of the level's synthesized
+netlist with that of ``ssu``'s netlist of release 2.1 and of release 3.0 (run
+r18), which tests/frozen/ssu_netlist_release_2_1.sha256 holds, and
+``check-netlist-same-bad`` shows it failing on a netlist with one cell sized up.
+``ssu`` and ``ssu512`` do not change.
+
+The level's settings (flow/levels/ssu_wide.tcl) give its outline and the ratio
+that the floorplan check holds, its pin file, the width of the hit-stage strips,
+a fence for the packer's control registers and the order and measuring point of
+the tree stage's passes. Its limits are those of ``ssu``, with the strip as
+``die_height_um`` of at most 1,000 um and ``ssu``'s die area budget of
+2,430,000 um2, and its power goals are ``ssu``'s.
+
+Outline
+~~~~~~~
+
+The 1.6:1 target stays ``ssu``'s and ``ssu512``'s. For ``ssu_wide`` the strip
+takes its place. The die is at most 1,000 um tall, the starting utilization is
+52%, counted as for ``ssu``, and the ratio follows from the two. With ``ssu``'s
+margins of 7.56 um at the north and south edges, 260 rows of 3.78 um fit, a core
+982.80 um tall. The floorplan stage of the first layout reports the netlist's
+areas:
+
+================================================ ==============
+item                                             area (um2)
+================================================ ==============
+standard cells, synthesized                      374,824
+scan swap (4,584 flops)                          66,530
+eight macros                                     770,133
+sum                                              1,211,487
+sum with the 264 tie cells of the macros' inputs 1,213,411
+core at 52%                                      2,333,483
+================================================ ==============
+
+The last sum is the one that the floorplan check counts, and release 2.1 has the
+same, 51.32% of its core of 2,364,406 um2 (run r14). At 52% and 982.80 um the
+core is 2,374.3 um wide, about 4,946 sites of 0.48 um.
+
+The width is then set by the TopMetal1 stripes of the shared grid, which stand
+every 75.6 um for each net, VSS from x = 17.64 um (7.56 um into the core) and VDD
+37.8 um east of each VSS stripe. In ``ssu`` the grid's offset keeps their via
+stacks out of the first 30 um of the centre column beside each macro column
+(after the 5 um halo), where the bank channels' wires turn, and puts two stripes
+over each side channel. The width of ``ssu_wide`` must keep both. The west
+column stands at x 70.16 to 772.99 um in every width, and the east column 60 um
+from the core's east edge:
+
+=============================== ========================= ===================================== =====================================
+zone                            x at 4,916 sites (um)     stripes, 4,916 sites                  stripes, 4,946 sites
+=============================== ========================= ===================================== =====================================
+west side channel               10.08 to 65.16            VSS 17.64, VDD 55.44                  the same
+centre column, west 30 um       777.99 to 807.99          none, between VSS 773.64 and VDD      none, the same
+                                                          811.44
+centre column, east 30 um       1,571.64 to 1,601.64      none, between VDD 1,567.44 and VSS    VSS 1,605.24, in the zone from
+                                                          1,605.24                              1,586.04 to 1,616.04
+east side channel               2,314.47 to 2,369.76      VDD 2,323.44, VSS 2,361.24            VSS 2,361.24 only
+=============================== ========================= ===================================== =====================================
+
+Near 52% only the widths from 4,910 to 4,921 sites clear both zones and keep two
+stripes over each side channel (52.39 to 52.27%). We take 4,916 sites, the middle
+of that range:
+
+================================ ==================================
+figure                           ``ssu_wide``
+================================ ==================================
+core                             2,359.68 x 982.80 um (4,916 sites x 260 rows)
+starting utilization             52.32% (floorplan check's count)
+aspect ratio of the core         2.401:1
+die                              2,379.84 x 997.92 um, 2,374,890 um2
+================================ ==================================
+
+The floorplan stage's own line gives 52.24%, since it leaves out the tie cells.
+The floorplan check holds 52 +- 1% and the level's ratio of 2.40 within 2%
+(settings ``aspect_ratio`` and ``aspect_tolerance``), and the sign-off holds the
+die's height to 1,000 um and its area to 2,430,000 um2.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand as in ``ssu``, in two columns of four flush with the south core
+edge, the west column at x 70.16 um and the east one at x 1,606.64 um, with their
+tops at y 719.09 um. In a bank the two macros face each other across a 70 um
+channel that holds the read-data registers, and each column has a 60 um side
+channel on its outer side. A column is 711.5 um tall and, with its side channel,
+762.8 um wide. The lower die moves area from the north band into the centre
+column:
+
+===================================== ================== ==================
+figure                                ``ssu``            ``ssu_wide``
+===================================== ================== ==================
+north band over the columns           506 um             271 um
+rows over each macro column           381,000 um2        202,000 um2
+rows of the whole north band          971,000 um2        631,000 um2
+centre column, width                  416.5 um           833.7 um
+centre column, area                   0.51 mm2           0.82 mm2
+hit-stage strips                      40 um              62.4 um
+===================================== ================== ==================
+
+Rows are counted above the macros' halos, as the floorplan check's regions count
+them (``ssu`` from its check after global placement, ``ssu_wide`` from the rows of
+its first placed layout).
+
+The intake is fenced in the west half of the band over the west column, as in
+``ssu``, with 1,865 cells (24,549 um2). The core units are placed from the data
+flow without fences. The packet receiver, cone table and dispatch belong under
+the north pins at the top of the centre column, the scheduler and crossbar level
+with the bank channels, and the engines between them and the packer. On the
+first placement the packet receiver's registers lie under the north pins and the
+cone table's at the top of the centre column and in the band above it, while
+the dispatch's lie in the middle of the centre column, the scheduler's at its
+foot and the engines' over most of its height.
+
+In release 2.1 the packer fills 47% of the rows over the east column, which
+would be 89% of the rows there in ``ssu_wide``. ``frm_ready`` reaches its pop
+pointers and fill counters in the same cycle, and that path was release 2.0's
+worst (+0.480 ns, run r12). The packer's control and output registers (pointers,
+fill counters, reserved counters, output word and output registers, 58 flops)
+are therefore fenced in a strip 150 um wide beside the east hit stage, next to
+the ``frm_*`` pins, from 10 um over the column to the top of the core. Its 12
+queue entries (888 flops) are left to global placement and may move into the
+band over the centre column. On the first placement 620 of them lie over the
+east column and 267 over the centre column, and the worst ``frm_ready`` path
+has +0.691 ns of setup slack at ``u_packer.output_data_q[33]`` (``hr``, slow
+corner, ideal clocks, ``make frm-ready-path``).
+
+The hit-bus stages keep their strips at the west and east edges of the band, from
+10 um over the columns to the top of the core, and the bus crosses the band on
+Metal3 and Metal5. Each strip is fenced to its stage's 128
+``sg13g2_sdfrbpq_1``, 16.8 um wide, in 69 rows. A 40 um strip takes two of them
+a row, 138 places for 128 registers (93%), and they would cover 78% of its row
+area. The level widens the strips to 62.4 um (``hit_stage_width``), which take
+three a row, 207 places (62%), with 50% of the row area covered.
+
+Pins
+~~~~
+
+Pins keep ``ssu``'s sides and order. flow/levels/pin_spread.py spreads them over
+the new edges (``--band 10 20 --gap 0.84``) into flow/levels/ssu_wide_pins.csv.
+The west pins (``stub_*``, ``hit_in``) and the east pins (``hit_out``, ``frm_*``)
+stand from 10 um over the columns' top (729.09 um) to 20 um under the north edge
+(977.92 um), each in proportion to its place between ``ssu``'s lowest and highest
+pin on that edge. The north pins (packet port, clocks, resets, test and scan)
+scale with the die's width, with ``clk_hr`` (x 1,187.52 um) next to ``clk_lr``
+(x 1,193.28 um) at the centre. Pins of one layer on one edge stand at least
+0.84 um apart:
+
+===== ====== ==== ========================== ===============
+edge  layer  pins span (um)                  closest (um)
+===== ====== ==== ========================== ===============
+west  Metal3 126  y 729.12 to 971.04         0.84
+west  Metal5 131  y 729.12 to 977.76         0.84
+east  Metal3 132  y 729.12 to 977.76         0.84
+east  Metal5 38   y 729.12 to 900.48         0.84
+north Metal2 44   x 25.44 to 2,354.40        0.96
+north Metal4 14   x 25.44 to 2,353.44        0.96
+===== ====== ==== ========================== ===============
+
+The south edge has no pins, and the 485 pins are ``ssu``'s.
+
+Power
+~~~~~
+
+The grid is ``ssu``'s, with Metal1 rails, TopMetal1 stripes over the whole block
+(63 on this die) and Metal5 stripes over the macros, and static IR drop stays
+within 3% per rail. The sign-off feeds the grid where it crosses two assumed
+TopMetal2 straps of the chip. For ``ssu`` they stand at 150 and 1,050 um, and for
+``ssu_wide`` at 121.5 and 850.3 um, the same heights scaled from ``ssu``'s die
+height of 1,232.28 um to 997.92 um.
+
+The power goals are ``ssu``'s:
+
+======================================= ============ ==================== ==========
+goal                                    limit        release 2.1, run r14 headroom
+======================================= ============ ==================== ==========
+workload, ``hr``, typical               <= 57.0 mW   55.80 mW             1.20 mW
+idle window, 400 to 1,900 ns            <= 27.67 mW  23.46 mW             4.21 mW
+======================================= ============ ==================== ==========
+
+The workload's headroom is less than the clock tree's power moved between two
+builds: by 2.10 mW between release 1.1 and a rebuild of the same function (run
+r10) and by 2.31 mW between releases 2.0 and 2.1 (run r14). Power with the
+workload's activity is therefore reported from the clock tree stage on, so that
+a tree that draws more is seen before routing.
+
+On the routed layout the block draws 56.19 mW on the workload and 24.22 mW on
+the idle window, 0.81 and 3.45 mW under the goals, and the static drop is at
+most 0.207% of the supply, on VSS (sign-off ``power`` and ``ir``, run r21). At
+the tree stage of the same build ``make LEVEL=ssu_wide stage-power`` gives
+50.80 mW, of which the clock network takes 10.60 mW. The stage figure runs
+5.4 mW under the sign-off's, so it compares builds and is not held to the goal
+(LEIPZIG-SSU design review, row W10).
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins stand at the centre of the north edge, and the clock mux and the
+core scan mux, whose driver roots the core tree, are placed under them. The
+targets are ``ssu``'s: insertion delay 2.7 ns from the pin, skew 0.6 ns over the
+core domain with the read clocks, ``frm_*`` latency between modes within 150 ps,
+clock slew 150 ps, revision D's bar of 3.615 ns at every core clock pin and in
+both requirement 8 simulations, and the tree stage's spread stop at 30 ps. Hold
+in ``lr`` and ``shift`` is repaired on the same tree.
+
+Where the latency trim measures a branch is a setting of the level,
+``latency_trim_at``, apart from the read-clock lead. ``ssu`` measures at the
+branch's first cell, as release 2.1 does, so its layout does not move, and
+``ssu512`` and ``ssu_wide`` measure at the registers. The read-clock lead of
+``ssu_wide`` is zero, since the 256x32's read path has 0.93 to 1.11 ns of slack
+on release 2.1's tree (LEIPZIG-SSU design review, row M7). ``ssu_wide`` takes
+``ssu512``'s order of passes: sizing by load, the duty balance, then the trim,
+which brings each branch of ungated registers to the middle of the gated ones
+with chains of ``sg13g2_inv_2`` pairs.
+
+The tree trials (``make LEVEL=ssu_wide tree-trials``) ran the tree stage three
+ways on the first placement. The spread of the high phase over the 4,017 core
+clock pins at ``hr`` slow, in ps, as built, after the trial's passes and at the
+end of the stage:
+
+================ ======================================= ====== ====== ====== ==================================
+trial            passes                                  built  passes end    result
+================ ======================================= ====== ====== ====== ==================================
+buffers          none, the builder alone                 35.3   35.3   35.4   stops on the spread stop (30 ps),
+                                                                              as expected of the builder alone
+release_2_1_trim release 2.1's: trim at the first cell,  35.3   16.7   16.2   24 ``sg13g2_buf_2`` on 6 branches
+                 sizing, balance
+stage            the level's: sizing, balance, trim at   35.3   16.5   14.7   28 pairs of ``sg13g2_inv_2`` on
+                 the registers                                                6 branches
+================ ======================================= ====== ====== ====== ==================================
+
+The latency of each kind of pin, earliest and latest (``hr`` slow, placement
+wires), as the builder leaves it in the buffers and stage trials and after the
+stage trial's passes:
+
+============================ ====== ====================== ======================
+kind of pin                  pins   as built (ns)          stage, after passes (ns)
+============================ ====== ====================== ======================
+ungated register             717    1.764 to 1.847         2.088 to 2.232
+gated register               3,240  2.067 to 2.143         2.028 to 2.203
+gate clock pin               52     0.989 to 1.322         1.049 to 1.318
+macro read clock             8      1.656 to 1.701         1.919 to 2.003
+============================ ====== ====================== ======================
+
+The buffers trial has no passes, so its figures stay as built. The
+release_2_1_trim trial's log gives no latency of its own, and the timer's
+latency report at the end of that trial puts its latest ``clk_hr`` pin at
+2.365 ns, against 2.247 ns at the end of the stage trial. With the level's
+passes the latest sink comes at 2.232 ns at placement, well under 2.7 ns, so no
+trunk plan is built. The level takes the tree builder's own trunk, as ``ssu``
+does.
+
+The routed layout of run r21 has the stage as tried. The builder's tree of
+``clk_hr`` starts at the core scan mux under the clock pins, at the centre of
+the north edge, and has 805 buffers (``sg13g2_buf_2``, ``_8`` and ``_16``) in
+12 to 17 levels above its 3,972 sinks. Sizing took four rounds, the duty
+balance changed 220 tree cells, and the trim put 28 pairs of ``sg13g2_inv_2``
+ahead of 6 ungated branches, aimed at the middle of the gated registers
+(2.153 ns). At the end of the stage the latest sink came at 2.247 ns and the
+high phase spread by 14.7 ps, as in the trial ``stage``. With the routed wires the
+tree meets every target:
+
+=========================================== ============ ================== ===============================
+figure                                      target       run r21            from
+=========================================== ============ ================== ===============================
+insertion delay, core, ``hr`` slow          <= 2.7 ns    2.138 ns           ``make check-clock-tree``
+skew over the core domain with the read     <= 0.6 ns    0.320 ns           ``make check-clock-tree``
+clocks, ``hr`` slow
+``frm_*`` latency between modes, slow and   <= 150 ps    19 ps, 8 ps        ``make check-clock-tree``
+fast
+clock slew at a register, typical           <= 150 ps    52.2 ps            sign-off ``clocks``
+shortest phase at every core clock pin,     >= 3.615 ns  3.6239 ns,         ``make check-clock-phases``
+``hr`` slow and fast                                     3.6306 ns
+spread of the high phase, ``hr`` slow       (stop 30 ps) 14.7 ps            ``make check-clock-phases``
+=========================================== ============ ================== ===============================
+
+The earliest core sink is a read clock (1.819 ns) and the latest a result-queue
+register (2.138 ns). The design's worst setup slack is +0.427 ns (``hr``, slow)
+and its worst hold slack +0.078 ns (fast corner), sign-off ``slack`` of run
+r21. LEIPZIG-SSU integration notes, section Derivative ``ssu_wide``, give the
+clock arrivals at the ports and the rate switch figures of the same run.

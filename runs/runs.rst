@@ -28,6 +28,9 @@ r15 ssu512, synthesis, placement    d5c4326 -0.161   -40.14   -         -       
 r16 ssu512, clock tree stage        d9235be 0        0        -         -        -     525,461    `r16 <r16_ssu512_read_clocks.rst>`_
 r17 ssu512, routed, sign-off (FAIL) d9235be 0        0        +0.080    2        0     526,486    `r17 <r17_ssu512_signoff.rst>`_
 r18 release 3.0, clean checkout     abd9883 0        0        +0.080    2        0     526,486    `r18 <r18_release_3_0.rst>`_
+r19 ssu_wide, placement             d2b33fb 0        0        -         1        -     478,915    `r19 <r19_ssu_wide_first_placement.rst>`_
+r20 ssu_wide, tree trials           d40db6d 0        0        -         -        -     521,277    `r20 <r20_ssu_wide_tree_trials.rst>`_
+r21 ssu_wide, routed, sign-off      15c04a9 0        0        +0.078    3        0     522,277    `r21 <r21_ssu_wide_signoff.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
@@ -54,6 +57,15 @@ the global route. Every check of its sign-off passed but the record, which found
 no row of ``ssu512`` in runs/signoff.csv. r18 is the release run of both
 levels; its row gives ``ssu512``'s figures, which repeat r17's, and ``ssu``'s
 repeat r14's.
+
+Runs r19 to r21 are of the derivative ``ssu_wide``, whose macros are ``ssu``'s.
+In r19 the figures are those of the placement with ideal clocks, the overflow
+that of a global route of the placed layout, and the area after the repair at
+placement. In r20 the row gives the stage trial, the level's own tree stage, on
+r19's placement: WNS and TNS after its repair with placement wires, and the
+area of its output. r21 is the routed layout of that stage, signed off on the
+development machine with its figures recorded in commit 15c04a9; its WNS is
++0.427 ns and its overflow that of the global route.
 
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
