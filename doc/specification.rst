@@ -979,7 +979,8 @@ corner, ideal clocks, ``make frm-ready-path``).
 
 The hit-bus stages keep their strips at the west and east edges of the band, from
 10 um over the columns to the top of the core, and the bus crosses the band on
-Metal3 and Metal5. Each strip is fenced to its stage's 128
+Metal3 and Metal5 (291 of its 300 mm of routed wire, traced from stage 1
+through its repeaters in the final DEF of run r21). Each strip is fenced to its stage's 128
 ``sg13g2_sdfrbpq_1``, 16.8 um wide, in 69 rows. A 40 um strip takes two of them
 a row, 138 places for 128 registers (93%), and they would cover 78% of its row
 area. The level widens the strips to 62.4 um (``hit_stage_width``), which take
