@@ -772,8 +772,8 @@ their drivers and loads, and SDC assumptions are those of ``ssu``, and the rules
 of the sections above hold for it. The requests do not change either, so this
 section has no part on them. The figures below are the derivative's own, every
 one of them from run r21, the development sign-off of its routed layout (final
-DEF sha256 1262066f, GDS a3682254, SIGNOFF PASS on signoff/ssu_wide.toml), and
-none from a release run.
+DEF sha256 1262066f, GDS a3682254, SIGNOFF PASS on signoff/ssu_wide.toml). The
+release run r22 rebuilt the same DEF and GDS and gave the same figures.
 
 Outline of ``ssu_wide``
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -965,6 +965,8 @@ top cell is ``ssu`` in all three levels. The chip top must therefore keep the
 folders apart and check each against its own manifest.csv. The fast corner's
 timing takes the macro's Liberty at 1.32 V and -55 C, the kit's only fast view
 of it, with the cells at -40 C. The SPEF and Liberty views are estimates, as
-for ``ssu``. The folder of run r21 passes the read-back (``make LEVEL=ssu_wide
-check-handoff``, 15 items), but it serves development only: its manifest names
-commit d2b33fb with files changed, not a clean tree.
+for ``ssu``. The folder of run r21 passed the read-back (``make LEVEL=ssu_wide
+check-handoff``, 15 items), but it served development only: its manifest names
+commit d2b33fb with files changed, not a clean tree. The folder of the release
+run r22, written from a clean checkout of commit 15c04a9, passed the same
+read-back and is the one to use.

@@ -31,6 +31,7 @@ r18 release 3.0, clean checkout     abd9883 0        0        +0.080    2       
 r19 ssu_wide, placement             d2b33fb 0        0        -         1        -     478,915    `r19 <r19_ssu_wide_first_placement.rst>`_
 r20 ssu_wide, tree trials           d40db6d 0        0        -         -        -     521,277    `r20 <r20_ssu_wide_tree_trials.rst>`_
 r21 ssu_wide, routed, sign-off      15c04a9 0        0        +0.078    3        0     522,277    `r21 <r21_ssu_wide_signoff.rst>`_
+r22 release 3.1, clean checkout     15c04a9 0        0        +0.078    3        0     522,277    `r22 <r22_release_3_1.rst>`_
 === =============================== ======= ======== ======== ========= ======== ===== ========== ======================================
 
 In r02 the hold figure is with ideal clocks, and the overflow is that of a
@@ -65,7 +66,9 @@ placement. In r20 the row gives the stage trial, the level's own tree stage, on
 r19's placement: WNS and TNS after its repair with placement wires, and the
 area of its output. r21 is the routed layout of that stage, signed off on the
 development machine with its figures recorded in commit 15c04a9; its WNS is
-+0.427 ns and its overflow that of the global route.
++0.427 ns and its overflow that of the global route. r22 is the release run of
+the three levels; its row gives ``ssu_wide``'s figures, which repeat r21's, and
+those of ``ssu`` and ``ssu512`` repeat r14's and r18's.
 
 Two records belong to no single run: the analyses for the chip top
 (`analyses.rst <analyses.rst>`_), on release 1.0's layout, and the analysis of
