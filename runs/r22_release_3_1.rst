@@ -1,5 +1,5 @@
 r22: release 3.1, three levels from a clean checkout
-===================================================
+====================================================
 
 A clean checkout of commit 15c04a9 with an empty build folder ran ``make
 signoff`` on the development machine: ``ssu`` (both configurations, with every
