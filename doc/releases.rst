@@ -253,13 +253,13 @@ Figures of ``ssu512``
 ~~~~~~~~~~~~~~~~~~~~~
 
 Figures of run r17, the development sign-off of the layout that the stage
-scripts of commit d9235be built, with the GDS merged as in commit f634030, unless
-the row says otherwise. The release run r18 (a clean checkout of commit
+scripts of commit d9235be built, with the GDS merged as in commit f634030,
+unless the row says otherwise. The release run r18 (a clean checkout of commit
 abd9883) rebuilt the same final DEF and GDS and gave SIGNOFF PASS with the same
-figures; r17's own sign-off had stopped short of it on the record check alone. The read-clock bar, the planned lead
-and the read path are derived in the specification (section Derivative
-``ssu512``, Read path), the other targets are ``ssu``'s, and the die area limit
-is the derivative's own.
+figures; r17's own sign-off had stopped short of it on the record check alone.
+The read-clock bar, the planned lead and the read path are derived in the
+specification (section Derivative ``ssu512``, Read path), the other targets are
+``ssu``'s, and the die area limit is the derivative's own.
 
 ======================================= ================= ===================== ===============================
 target                                  limit             measured              from
