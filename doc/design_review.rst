@@ -123,8 +123,8 @@ now stands. The last column names the covering test or run, not its result, and
      - After a bx reset the counter ran from 0 until the next ``stub_bc0``, up to one orbit
        later, so crossings went to wrong rows and a read could meet the write of its own row.
      - serious
-     - After ``rst_bx_n`` nothing is written until the first ``stub_bc0``. Crossings up to it
-       count as not written, and older rows are kept.
+     - After ``rst_bx_n`` nothing is written until the first ``stub_bc0`` that the block takes
+       after the release. Crossings up to it count as not written, and older rows are kept.
      - test=bx_reset
    * - R3
      - A legal request 230 crossings old, held in ``lr`` behind a framer stall, reached its map

@@ -286,20 +286,24 @@ of its gates on a low phase of its own clock.
 ============== =============== ==================================================
 reset          minimum length  after the release
 ============== =============== ==================================================
-``rst_bx_n``   4 ``clk_bx``    nothing is written until the first ``stub_bc0``,
-                               and writes resume there at address 0
+``rst_bx_n``   4 ``clk_bx``    writes resume at address 0 with the first
+                               ``stub_bc0`` that the block takes. One sampled
+                               at the third ``clk_bx`` edge after the release or
+                               later is always taken, one at the first or second
+                               edge may be ignored
 ``rst_core_n`` 8 ``clk_lr``    the core restarts on ``clk_hr``, and ``pkt_ready``
                                rises within 12 ``clk_hr`` cycles
 ============== =============== ==================================================
 
 The chip may release the two resets in either order or together. Each reset
 alone leaves the other side running. A core reset keeps the map and the intake,
-and a crossing reset keeps the core and the rows written before it. After a
-crossing reset, crossings up to the first ``stub_bc0`` count as not written, so
-the first request that returns stubs must name a crossing written after that
-``stub_bc0`` and at least 64 crossings old. Inside the block the reset pins are
-bounded at 7 ns to every register they reach. In ``test_mode`` the synchronizers
-are bypassed and the pins reset the registers directly.
+and a crossing reset keeps the core. Crossings from the last one sampled before
+a crossing reset up to the first that the block writes after it count as not
+written. While ``stub_bc0`` keeps its orbit through the reset, requests for
+crossings written before it return their stubs, unless crossing N+1 counts as
+not written. Inside the block the reset pins are bounded at 7 ns to every
+register they reach. In ``test_mode`` the synchronizers are bypassed and the
+pins reset the registers directly.
 
 Hit bus
 -------
@@ -327,9 +331,9 @@ Requests and the crossing number
 
 ``stub_bc0`` is sampled with ``stub_in`` on ``clk_bx`` and has the same input
 budget (11 ns). It must be high on crossing 0 of every orbit, every 3,564
-crossings. After ``rst_bx_n`` the block writes nothing until the first
-``stub_bc0``, so up to one orbit (about 89 us) of crossings count as not
-written.
+crossings. Since a ``stub_bc0`` at the first or second ``clk_bx`` edge after the
+release of ``rst_bx_n`` may be ignored (see `Resets`_), up to 3,565 crossings
+sampled after the release (about 89 us) count as not written.
 
 The chip top must keep three rules, which the block cannot check:
 

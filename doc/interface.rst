@@ -77,12 +77,11 @@ first four stubs in lane order (lane 0 first) in slots 0 to 3 and drops the
 rest. Unused slots are written as zero. All four banks are written for every
 crossing, whether it has stubs or not.
 
-After ``rst_bx_n`` the block writes nothing until the first crossing sampled
-with ``stub_bc0`` high, which is written at address 0. Crossings from the
-assertion of ``rst_bx_n`` up to that one count as not written. Their map rows
-keep what they held before, and a request that names one of them returns
-unspecified stubs for it. Rows of crossings written before the reset are not
-disturbed.
+After ``rst_bx_n`` the block writes nothing until it takes a crossing sampled
+with ``stub_bc0`` high (see `Resets`_), which it writes at address 0. Crossings
+from the last one sampled before the assertion of ``rst_bx_n`` up to that one
+count as not written. Their map rows keep what they held before, and a request
+whose crossing N or N+1 is one of them returns unspecified stubs.
 
 Packets
 -------
@@ -309,7 +308,11 @@ block.
 reset          min. length  effect
 ============== ============ ===================================================
 ``rst_bx_n``   4 clk_bx     intake stops writing. Crossing counter cleared.
-                            Writes resume at the first ``stub_bc0`` after release.
+                            Writes resume at address 0 with the first
+                            ``stub_bc0`` that the block takes. One sampled at
+                            the third ``clk_bx`` edge after the release or later
+                            is always taken, one at the first or second edge
+                            may be ignored.
 ``rst_core_n`` 8 clk_lr     packet, queue, engine and output state cleared,
                             cone table and control word to reset values (K = 2,
                             hr, unlocked), core clock back to ``clk_hr``.
@@ -319,12 +322,11 @@ reset          min. length  effect
 While ``rst_core_n`` is low, ``pkt_ready`` and ``frm_valid`` are low, no packet
 is taken and the core clock is stopped. After the release the core restarts on
 ``clk_hr``, ``pkt_ready`` rises within 12 ``clk_hr`` cycles, and the neighbours
-must use ``clk_hr`` until a rate write. The crossing in the bank write registers
-when ``rst_bx_n`` asserts may be lost, so a request for the last crossing
-sampled before the assertion returns unspecified stubs. A core reset alone leaves
-the map and the intake running, so requests after it return the stored stubs. A
-crossing reset alone leaves the core running, and requests for crossings written
-before it still return their stubs.
+must use ``clk_hr`` until a rate write. A core reset alone leaves the map and
+the intake running, so requests after it return the stored stubs. A crossing
+reset alone leaves the core running. While ``stub_bc0`` keeps its orbit through
+the reset, requests for crossings written before it return their stubs, unless
+crossing N+1 counts as not written.
 
 Derivative ``ssu512``
 ---------------------

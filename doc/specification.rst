@@ -276,8 +276,12 @@ clock (asynchronous assertion, synchronous release). The clock mux has one on
 each word clock. In ``test_mode`` the synchronizers are bypassed, so the pins
 reset the registers directly.
 
-* ``rst_bx_n`` clears the crossing counter, the bank write enables and the
-  synchronized flag that allows writing after the first ``stub_bc0``.
+* ``rst_bx_n`` clears the crossing counter, the bank write enables and the flag
+  that allows writing. The flag is set by a ``stub_bc0`` in the stub register
+  once the synchronizer has released, so a ``stub_bc0`` sampled at the first
+  ``clk_bx`` edge after the pin's release is never taken, one at the second is
+  taken unless the release falls in the first stage's setup window, and one at
+  the third or later always is.
 * ``rst_core_n`` clears every control register of the core, sets the cone table
   to 0, K to 2 and the rate bit to ``hr``, and stops the core clock until the
   mux restarts it on ``clk_hr`` after the release.
