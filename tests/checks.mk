@@ -30,6 +30,19 @@ check-scan:
 check-scan-bad:
 	tests/scan/scan_flush_bad.sh $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS_BUILD)/scan_flush_bad
 
+# SCAN OUTPUTS OF THE RTL
+# The RTL ties scan_out low until the chains are stitched. A four-state run of the RTL,
+# with the files and defines of the level's design description (GATES_DESIGN, in
+# tests/gates/gates.mk), must read 8'h00 on scan_out through the resets, functional
+# operation, scan shift and scan capture.
+.PHONY: check-scan-ports check-scan-ports-bad
+
+check-scan-ports:
+	tests/scan/scan_ports.sh rtl $(CHECKS_BUILD)/scan_ports $(GATES_DESIGN)
+
+check-scan-ports-bad:
+	tests/scan/scan_ports_bad.sh rtl $(CHECKS_BUILD)/scan_ports_bad $(GATES_DESIGN)
+
 # MACRO INPUT REGISTERS
 # No register in front of a macro's address, data or enable pins may have a
 # live asynchronous reset.

@@ -7,7 +7,7 @@ PIN_FILE := flow/levels/ssu_wide_pins.csv
 OWN_CHECKS := check-netlist-same check-req8 check-req8-routed check-req8-bad check-xstate check-scan \
     check-sram-inputs check-floorplan check-clock-tree check-clock-tree-bad check-clock-phases \
     check-clock-phases-bad check-duty check-duty-bad check-pins check-pins-bad check-handoff check-gates \
-    check-antenna-strict check-netlist-same-bad
+    check-antenna-strict check-scan-ports check-netlist-same-bad
 ANALYSIS_STEPS := stage-power ir-maps power-summary scan-figures picture-units picture-final
 CI_STEPS := check-netlist-same place early equiv check-floorplan check-pins check-scan check-sram-inputs
 
