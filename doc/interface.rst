@@ -42,7 +42,11 @@ port           width dir    clock      function
 ``scan_out``   8     out    clk_scan   scan chain outputs
 ============== ===== ====== ========== =================================================
 
-In functional operation ``test_mode`` and ``scan_en`` are low. ``hit_in`` and
+In functional operation ``test_mode`` and ``scan_en`` are low. The RTL ties
+``scan_out`` low. In the netlist of the layout the chains are stitched after
+placement, and each ``scan_out`` bit is driven from the last register of its
+chain (the scan chain file of the hand-off), so it changes in functional
+operation too. ``hit_in`` and
 ``hit_out`` only pass through two register stages of the block, which belong to
 the neighbours. They have no reset and are not affected by either reset.
 

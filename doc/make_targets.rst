@@ -18,13 +18,14 @@ swap and stitch, placement with spare cells, repair), early sign-off of the
 placed layout, equivalence of the placed netlist with the RTL, the floorplan
 and scan rules check, the pin order check, the scan flush and the macro input
 check. ``ssu`` and ``ssu512`` also run the sign-off groups lock, design, bench,
-coverage and mutants. ``ssu`` adds the clock-gate check, the load-enable duty
-table and the strict antenna check's bad cases, and ``ssu512`` the read-path
-budget. ``ssu_wide`` runs ``check-netlist-same`` in place of the function
-groups: its design description runs ``ssu``'s bench on ``ssu``'s RTL, and its
-netlist is ``ssu``'s. The three levels took 6 min 54 s on the development
-machine (28 steps, commit 1bee8f3). Each level writes its log to
-build/ci_LEVEL.log, and the run ends with a line ``N passed, N failed``.
+coverage and mutants, and the scan-port check of the RTL with its bad case.
+``ssu`` adds the clock-gate check, the load-enable duty table and the strict
+antenna check's bad cases, and ``ssu512`` the read-path budget. ``ssu_wide``
+runs ``check-netlist-same`` in place of the function groups: its design
+description runs ``ssu``'s bench on ``ssu``'s RTL, and its netlist is
+``ssu``'s. The three levels took 9 min 1 s on the development machine (32
+steps, commit 59ea080). Each level writes its log to build/ci_LEVEL.log, and
+the run ends with a line ``N passed, N failed``.
 
 Targets
 -------
@@ -64,6 +65,9 @@ target                           result
                                  against the bar in tests/clock/read_lead.txt
 ``make check-xstate``            four-state reset check of the synthesized netlist
 ``make check-scan``              scan flush through every chain
+``make check-scan-ports``        four-state run of the RTL: ``scan_out`` reads 8'h00
+                                 through the resets, functional operation, shift and
+                                 capture, as the RTL ties it until stitching
 ``make check-gates``             every clock gate against its open window, and each gated
                                  register against a copy loaded on the ungated write
 ``make enable-duty``             load-enable duty of every core register group, on the
@@ -124,8 +128,9 @@ Bad cases
 
 These targets run the own checks on spoilt inputs, where each must fail:
 ``check-req8-bad``, ``check-xstate-bad``, ``check-scan-bad``,
-``check-sram-inputs-bad``, ``check-clock-tree-bad``, ``check-floorplan-bad``,
-``check-gates-bad``, ``check-handoff-bad``, ``check-antenna-strict-bad``,
-``check-clock-phases-bad``, ``check-duty-bad``, ``check-pins-bad``, ``enable-duty-bad``,
+``check-scan-ports-bad``, ``check-sram-inputs-bad``, ``check-clock-tree-bad``,
+``check-floorplan-bad``, ``check-gates-bad``, ``check-handoff-bad``,
+``check-antenna-strict-bad``, ``check-clock-phases-bad``, ``check-duty-bad``,
+``check-pins-bad``, ``enable-duty-bad``,
 ``power-compare-bad``, ``analyses-bad``, ``check-ssu-frozen-bad``,
 ``check-ssu512-frozen-bad``, ``check-netlist-same-bad`` and ``equiv_bad``.

@@ -171,7 +171,10 @@ final DEFs are release 2.1's for ``ssu`` (84a5726c), release 3.0's for
 ``ssu512`` (fe38c200) and r21's for ``ssu_wide`` (1262066f, GDS a3682254), so
 every figure of the table above and of the tables of ``ssu512`` (release 3.0)
 and ``ssu`` (release 2.1) below is also release 3.1's. Later commits change
-documents only.
+documents, and add the scan-port check of the RTL (``make check-scan-ports``)
+to CI and to each level's own checks. They change no RTL, constraint or stage
+script; ``make signoff`` has not been run with the new check, which passes on
+its own on all three levels (commit 59ea080).
 
 Open in release 3.1
 ~~~~~~~~~~~~~~~~~~~

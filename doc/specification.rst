@@ -303,7 +303,8 @@ Full scan with ``sg13g2_sdfrbpq_1``, swapped after the floorplan and stitched by
 location after global placement, in eight chains: chains 0 and 1 on the
 ``clk_bx`` tree and chains 2 to 7 on the core tree. No chain crosses trees and
 none ends on a synchronizer's first stage. The clock-mux flops are not scanned.
-The scan ports are in the RTL, with the outputs tied low until stitching.
+The scan ports are in the RTL, with the outputs tied low until stitching. A
+four-state run of the RTL holds them low (``make check-scan-ports``).
 
 Floorplan
 ---------

@@ -34,7 +34,9 @@ check-scan-bad:
 # The RTL ties scan_out low until the chains are stitched. A four-state run of the RTL,
 # with the files and defines of the level's design description (GATES_DESIGN, in
 # tests/gates/gates.mk), must read 8'h00 on scan_out through the resets, functional
-# operation, scan shift and scan capture.
+# operation, scan shift and scan capture. Synthesis ties an output that the RTL leaves
+# undriven low, so the netlists and the layout are the same without the RTL's tie, and
+# only a run of the RTL can show it missing.
 .PHONY: check-scan-ports check-scan-ports-bad
 
 check-scan-ports:
